@@ -49,7 +49,7 @@ package ltm_pkg;
     logic [3:0] seam;
     logic [17:0] recip_cell_w;
     logic [17:0] recip_tile_w;
-    logic [17:0] recip_row_h;
+    logic [19:0] recip_row_h;
     logic [15:0] ridge;
     logic [15:0] weight_cap;
   } cfg_t;

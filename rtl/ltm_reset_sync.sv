@@ -1,7 +1,7 @@
-// Reset synchronizer, asynchronous assert at the pin, synchronous release
-// No ASAP7 scan flop has an asynchronous reset, so the pin is sampled like
-// any other asynchronous input and the domain sees a synchronous reset that
-// lasts two cycles past the pin's release.
+// Reset synchronizer
+// No ASAP7 scan flop has an asynchronous reset, so the pin is sampled like any
+// other asynchronous input. The domain sees a synchronous reset that starts
+// and ends two cycles after the pin.
 module ltm_reset_sync (
   input  logic clk,
   input  logic rst_n_pin,

@@ -1,0 +1,243 @@
+Baranof-LTM integration notes
+=============================
+
+The SoC has one Baranof-LTM, placed between the stitcher and the encoder. The
+stitcher's pixels and overlap pairs enter on the north edge, corrected pixels
+leave on the south edge toward the encoder, and the ISP-to-encoder raw bus
+enters on the west edge and leaves on the east edge three cycles later. The
+register port and the scan pins are on the west edge. The block is a hard
+macro of one flat level in ASAP7, with its own power grid up to M9.
+
+Hand-off views
+--------------
+
+``make views`` builds the hand-off set from the final routed database. The
+run that made a hand-off set is recorded in runs/.
+
+=========  ==========================================================  ==================
+view       content                                                     corners and modes
+=========  ==========================================================  ==================
+GDS        the routed layout merged with the kit's cell layouts
+LEF        outline, pins, routing obstructions and the supply straps
+Liberty    timing model of every port, clock insertion included        SS and FF
+netlist    routed gate-level netlist, scan chains stitched
+SPEF       parasitics extracted from the routed layout
+SDC        clocks, port budgets, case analysis and exceptions          ``func``, ``shift``
+=========  ==========================================================  ==================
+
+Each Liberty view is written in a session that has only its own corner
+loaded, so that the FF view carries the fast clock to output and does not
+hide a hold miss at the chip. The views are written from constraints without a
+driving cell on the clock port, because a driver there would be counted into
+every arc. The power figures at idle, at one valid pixel in four and at full
+load come from the testbench's workload windows and are recorded in runs/.
+
+Clocks
+------
+
+============  ===================  ===================  ===================================
+clock         ``func``             ``shift``            notes
+============  ===================  ===================  ===================================
+``clk``       1.47 GHz (680 ps)    200 MHz (5.0 ns)     core clock, pin at the north edge
+``reg_clk``   200 MHz (5.0 ns)     200 MHz (5.0 ns)     register port, pin at the west edge
+============  ===================  ===================  ===================================
+
+In ``func`` the two clocks are asynchronous to each other, and the block
+crosses between them itself. In ``shift`` they must come from one source on
+the same rising edge, with the two edges no more than 100 ps apart at the
+block's pins, because one scan chain runs from ``reg_clk`` flops into
+``clk`` flops through a lockup latch. The block is signed off with a setup
+uncertainty of 3% of each period (20.4 ps on ``clk`` in ``func``, 150 ps at
+5 ns) and 8 ps for hold, so the chip's own jitter and skew at the pins must
+stay inside those figures.
+
+The Liberty views give the clock insertion from the ``clk`` pin to the
+block's registers at each corner. The chip balances its tree to that figure,
+which comes from the routed run behind the views and is recorded in runs/.
+Every port budget below counts from the mean clock arrival at the block's
+port registers, not from the clock pin.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, and either may be asserted
+alone at any time. The pin is synchronized inside the block, so it may
+change asynchronously, but it must stay low for at least two periods of its
+clock, and that clock must be running. The domain leaves reset two cycles
+after the pin rises.
+
+================  ================================================================================
+reset             effect
+================  ================================================================================
+``rst_n``         The pixel pipeline, histogram, grid, solver, frame state and register file return
+                  to their reset values, so the configuration is lost. Tables and gains become
+                  invalid and read as unity. ``pix_in_tready`` and ``ovl_in_tready`` are held low
+                  through the reset and through the 256-cycle memory clear after it, and the
+                  register port acknowledges nothing until the core is out of reset.
+``reg_rst_n``     Only the ``reg_clk`` side of the register port is reset. ``reg_ack`` is low while
+                  it is asserted. The configuration in the core is kept, and a request still held
+                  when the reset ends is served as a new request.
+either            The raw pass-through is not reset. It keeps moving beats and credits through a
+                  reset of either domain.
+================  ================================================================================
+
+Note that an access started while the core is in reset waits for its
+acknowledge until the core is out of reset. A bus master with a time-out must
+allow for the reset pulse plus the two-cycle synchronizer.
+
+Port budgets
+------------
+
+The chip's logic outside the block gets the time below, counted from the
+mean clock arrival at the block's port registers. Every ``-min`` delay is 0,
+so the chip must hold each input for at least zero time after that edge.
+Inputs are modelled as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loaded
+with 5 fF, except the raw outputs, which are loaded with 10 fF because their
+endpoints are far.
+
+====================  ===============================================  =================  ======
+interface             ports                                            outside the block  output load
+====================  ===============================================  =================  ======
+pixel input           ``pix_in_*``, both directions                    270 ps             5 fF
+overlap input         ``ovl_in_*``, both directions                    270 ps             5 fF
+pixel output          ``pix_out_*``, both directions                   340 ps             5 fF
+raw pass-through      ``raw_in_*``, ``raw_out_*``, both directions     370 ps             10 fF
+register port         ``reg_*`` against ``reg_clk``                    2.0 ns             5 fF
+scan                  ``scan_*``                                       40% of the period  5 fF
+====================  ===============================================  =================  ======
+
+For an input the figure is the latest arrival at the pin, and for an output
+it is the time that the chip's path from the pin to its capture register
+needs, setup included. One path crosses the block from pin to pin. While a
+frame start is awaited, ``pix_in_tready`` follows ``pix_in_tuser`` in the
+same cycle, so the stitcher's ``tvalid`` and ``tuser`` must not depend on
+``pix_in_tready`` in the same cycle, as AXI4-Stream already requires.
+
+Pins
+----
+
+================  =====  ==================================================
+edge              pins   interfaces
+================  =====  ==================================================
+north             158    ``clk``, ``rst_n``, pixel input, overlap input
+south             76     pixel output
+west              392    raw input, register port, scan
+east              274    raw output
+================  =====  ==================================================
+
+The counts are at ``LANES`` = 2. West and east pins are on M4 and M6, north
+and south pins on M5 and M7, and the LEF gives every position. The block
+uses M1 to M7 for signals and M8 and M9 for power, so the chip routes no
+signal over it.
+
+The raw bus pins are in bit order on both edges, and each bit leaves on the
+east edge at the height where it enters on the west, inside one band between
+the macro rows. The chip's raw bus therefore runs straight through the block
+without crossing itself. Data, sideband and valid are delayed by exactly 3
+cycles, and the credit returns 3 cycles after it arrives. The ISP's credit
+loop is 6 cycles longer than without the block, and its credit pool must
+cover that. Because nothing in the pass-through is reset, ``raw_out_valid``
+and ``raw_in_credit`` are unknown for the first three cycles after ``clk``
+starts, and after a scan test they carry shifted data for three cycles. The
+encoder and the ISP must ignore them until ``clk`` has run three functional
+cycles.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, VDD and VSS, over the whole
+outline. The chip feeds each rail on those straps at points no further apart
+than 40 um, which is how sign-off judges the block's drop. From those points
+the block's static drop at TT stays within 3% of the supply (21 mV at 0.70
+V) on each rail, with each 256x128 macro taken at 1.6 mW and each 256x64 at
+0.9 mW. That 3% is the block's share of the chip's budget. The chip's own
+drop from its bumps to the feed points adds to it, so the chip's grid must
+hold its part within what is left of the chip-level limit. The measured drop
+and power come from the sign-off run recorded in runs/.
+
+Frame timing
+------------
+
+The frame-timing sideband runs in a delay line of fixed length beside the
+block, so the block's pixel latency must not vary. It is 17 cycles by
+design, within the limit of 20, from the cycle a beat is accepted at
+``pix_in`` to the cycle its output beat is presented on ``pix_out``. The
+testbench measures it as ``pixel_latency_cycles``, and the delay line is set
+to that figure as recorded in runs/. The sideband must enter the delay line
+in the cycle its beat is accepted (``pix_in_tvalid`` and ``pix_in_tready``
+both high), because the block may hold a beat at its input, as it does with
+each start of frame.
+
+The latency is fixed only while ``pix_out_tready`` is high. When the encoder
+holds it low, the block keeps accepting beats only as far as its output FIFO
+has room, and the beats that wait there fall behind the sideband. The
+encoder must therefore keep ``pix_out_tready`` high wherever the sideband is
+used.
+
+The block takes two pixels per clock for as long as the stitcher sends them
+and the encoder is ready. The overlap port takes at most one pair every two
+cycles. We budget 32,768 cycles (22 us) for the grid processor after each
+pixel frame, and 65,536 cycles (45 us) for the solver after each
+``ovl_in_tlast``. The next start of frame is held at the input until both have
+finished. To keep the stitcher from stalling there, the vertical blanking
+and the time of ``ovl_in_tlast`` must leave both of them that long before
+the next frame starts.
+
+Scan
+----
+
+The block has 16 scan chains, with ``scan_in[15:0]`` and ``scan_out[15:0]``
+on the west edge, and every flop is on one of them. The chains are balanced
+to within one flop, and their length is recorded in runs/ from the first
+stitched layout. The scan flops have only an inverted output, so data
+inverts at every flop along a chain, and the netlist view gives the order.
+
+In ``shift`` both clocks run at 200 MHz on one edge, as described under
+Clocks, and ``scan_en`` is high. ``scan_en``, ``scan_in`` and ``scan_out``
+each have 40% of the 5 ns period outside the block (2.0 ns). Inside, the
+enable has its own buffer tree to every scan flop and clock gate. In
+``func`` the block is timed with ``scan_en`` held at 0, so the chip must
+keep it low in functional operation.
+
+Software
+--------
+
+The frame geometry is programmable, and software must give the block its
+reciprocals as well as the sizes. Registers are written to staging copies
+and take effect only at a frame start after the update bit (``CONTROL[0]``)
+is set, which the load clears. The register map is in the interface
+specification.
+
+A typical start after a core reset is:
+
+1. Write ``CELL_W``, ``ROW_H`` and ``SEAM``.
+2. Write ``RECIP_CELL_W``, ``RECIP_TILE_W`` and ``RECIP_ROW_H`` as
+   round(2^20 / ``cell_w``), round(2^20 / (2 x ``cell_w``)) and
+   round(2^20 / ``row_h``).
+3. Write ``RIDGE``, ``WEIGHT_CAP`` and the 64 ``TONE`` points, if they differ
+   from their reset values.
+4. Write 1 to ``CONTROL``.
+
+The first frame after a core reset waits for this. Its start-of-frame beat is
+held at the input until the configuration has been loaded, so the stitcher
+may start sending before software has finished.
+
+======================  ===========  ===========  ================
+frame                   ``CELL_W``   ``ROW_H``    reciprocals
+======================  ===========  ===========  ================
+7680 x 3840             240          240          4369, 2185, 4369
+3840 x 1920             120          120          8738, 4369, 8738
+======================  ===========  ===========  ================
+
+``cell_w`` must be a multiple of 2 x ``LANES`` (4 at two lanes) and at
+least 8, ``row_h`` at least 2, and ``cell_w`` x ``row_h`` at most 57,600.
+``RECIP_ROW_H`` is 20 bits wide so that the shortest rows fit.
+
+To change the configuration later, software writes every staging register
+it needs and then sets the update bit, and writes no staging register again
+until ``CONTROL[0]`` reads 0. The staged values are then loaded together at
+the next frame start, never during a frame. A write that lands between
+setting the bit and the load would be loaded with the rest, which is the one
+way to split a geometry change across frames. ``FRAME_COUNT`` counts frame
+starts, and the sticky ``STATUS`` bits report stream errors and are cleared
+by writing 1.

@@ -1,0 +1,468 @@
+Baranof-LTM implementation plan
+===============================
+
+Baranof-LTM is hardened as one flat ASAP7 block, ``baranof_ltm``, closed at
+1.47 GHz (680 ps) at the SS corner. It holds 18 single-port macros and about
+55,000 synthesized cells, which we expect to become 75,000 to 80,000 placed
+instances. The pixel path runs north to south through the middle of the
+block, the seam statistics sit in the north-east, and the 274 wires of the
+raw pass-through cross from west to east between the macro rows. Each size
+and budget below is derived, so that a change can be checked against the
+same arithmetic.
+
+Sizing
+------
+
+The one sizing parameter is ``LANES``, the number of pixels per beat. It is
+2, and the RTL accepts 1 to 3. With two lanes the block takes two pixels in
+every cycle of the 1.47 GHz clock, or 2.94 Gpixel/s. An 8K frame at 60 fps
+needs 7680 x 3840 x 60 = 1.77 Gpixel/s, which is 60.2% of the cycles. One
+lane would need 120% for the same stream, so it caps the product at 8K and
+30 fps (again 60.2%). Each further lane adds a color lane and a slice, about
+10,000 synthesized cells, and widens the pixel ports by 36 bits each way.
+``LANES`` stays at 2 unless the first synthesis lands so far from the
+estimate below that another value comes nearer the planned 80,000 placed
+instances.
+
+Clocks, resets and modes
+------------------------
+
+=====================  =======================  ===========  ======================================
+item                   ``func``                 ``shift``    notes
+=====================  =======================  ===========  ======================================
+``clk`` period         0.680 ns                 5.0 ns       core clock, pin at the north centre
+``reg_clk`` period     5.0 ns                   5.0 ns       asynchronous to ``clk`` in ``func``
+setup uncertainty      20.4 ps on ``clk``,      150 ps       3% of each period
+                       150 ps on ``reg_clk``
+hold uncertainty       8 ps                     8 ps
+``scan_en``            held at 0                free, timed
+=====================  =======================  ===========  ======================================
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF, both with 5% OCV.
+Power and IR drop are judged at TT.
+
+In ``shift`` both clocks run at 200 MHz with the same phase, so that the
+register-port flops can sit on a chain with core flops (see Scan). In
+``func`` the two clocks have no relation, and every path between them is a
+crossing.
+
+Each domain has its own active-low reset pin (``rst_n`` for the core,
+``reg_rst_n`` for the register port). The pin is treated like any other
+asynchronous input. It is sampled by a two-flop synchronizer in its own
+domain, and the synchronized level drives a synchronous, active-high reset
+(``core_rst`` in the core). The reset therefore takes effect and ends two
+cycles after the pin changes. We use no asynchronous reset anywhere because
+ASAP7 has no scan flop with one, and with every reset synchronous, full scan
+needs no reset bypass.
+
+Only control state is reset: valid bits, state machines, counters, flags and
+credit counters. Pure data registers are not, because their contents mean
+nothing until a valid bit says so, and a reset term would cost a gate in
+every data input and load the reset net with thousands of flops. The raw
+pass-through has no reset at all. The raw bus has no ready, so nothing can
+hold it back, and a core reset in mid traffic would lose the beats and
+credits in flight and leave the ISP with fewer credits for good. It is a
+plain three-cycle delay line, valid three clock edges after ``clk`` starts.
+
+Units
+-----
+
+================  ==========================================================  ================================  ==========
+unit              work                                                        memories                          cells
+================  ==========================================================  ================================  ==========
+pixel input       accepts beats, counts x and y, works out lens, tile and                                       1,000
+                  cell positions with their weights
+color lanes (2)   bilinear table interpolation, gain and offset per channel,  lens tables, through a column     2 x 5,000
+                  rounding, saturation, luma                                  cache shared by the lanes
+overlap           16 bins per seam tile and channel, count and both lens      six 256x64                        4,000
+histogram         sums
+solver            least-squares fit for each tile and channel, shared out     two 256x128 (tables)              8,000
+                  between the two lenses and blended toward unity
+bilateral grid    splat accumulators per lane, flush, then blur, normalize    eight 256x128 (grid), writes      12,000
+                  and tone curve into gains                                   the gains
+slice (2)         trilinear gain interpolation, gain on R, G and B,           two 256x128 (gains), through a    2 x 5,000
+                  rounding, saturation                                        column cache
+output            skid FIFO and AXI4-Stream output                                                              2,500
+raw pass-through  three stages in each direction                                                                1,500
+register port     request and acknowledge bridge, crossing into ``clk``,                                         6,000
+                  register file, staging and shadow registers
+================  ==========================================================  ================================  ==========
+
+The estimates add up to 1,000 + 10,000 + 4,000 + 8,000 + 12,000 + 10,000 +
+2,500 + 1,500 + 6,000 = 55,000 synthesized cells. Placement then adds hold
+buffers, timing repair and the clock tree. The macros have 2,100 data and
+control inputs (12 x 138 on the 256x128 macros and 6 x 74 on the 256x64
+ones, clock pins aside), and we budget about five hold buffers for each of
+them, or about 10,500 cells. That gives 65,500, and repair and the clock
+tree are expected to bring it to 75,000 to 80,000 placed instances. The
+real count comes from the first placed run and is recorded in runs/. The
+ceiling in the locked limits is 160,000, twice the planned count.
+
+Pixel pipeline
+--------------
+
+Every stage of the pixel path carries its own valid bit, and no stage ever
+stalls. Backpressure from ``pix_out_tready`` is taken up by a skid FIFO at
+the output, and the input is throttled ahead of time by credits
+(``pix_credit``, a register in the slice) so that an accepted beat always
+finds room in the FIFO. Because of this the latency from an accepted input
+beat to its output beat is a constant whenever the output is ready, as the
+frame-timing sideband beside the block needs. It also means that no stall
+signal has to reach every register of both lanes in one cycle, a net that
+would be very hard to close at this clock.
+
+======  ==================================================================  ========
+stages  work                                                                unit
+======  ==================================================================  ========
+1       input register                                                      front
+3       x interpolation of the table parameters (six 16 x 10 products)      front
+3       gain (12 x 16 product), offset, rounding and saturation             front
+2       luma, constant coefficients as shift-and-add trees                  front
+1       luma bin and weight, choice of gain column                          slice
+4       gain interpolation in x for both luma neighbours, then in luma      slice
+2       gain product (12 x 16), rounding and saturation                     slice
+1       output FIFO, bypassed while empty                                   output
+======  ==================================================================  ========
+
+The front has 9 stages and the slice 7, and with the FIFO's one that is 17
+cycles of the 20 allowed. The interpolation in y never appears here. It is
+done once per column, when the column is loaded into the table or gain
+cache, with the weight of the current line, and the first two columns of the
+next line are loaded into a second set of column registers during the
+current line. Lines can therefore follow each other back to back.
+
+The FIFO must hold every beat that can be in flight behind it when the
+encoder stops. That is one beat for each of the 16 stages ahead of it plus
+one for the cycle that the registered credit lags, so it holds at least 17
+beats of 74 bits (72 data bits, ``tlast`` and ``tuser``). While
+``pix_out_tready`` stays high the FIFO stays empty and ``pix_credit`` stays
+1, so two pixels per clock are sustained.
+
+Memories
+--------
+
+All 18 memories are kit macros, used only through the two wrappers. A
+read's data is good for one cycle, the one after the read with ``ce`` high,
+and goes directly into a register. Without a write mask every write replaces
+the whole word, so any partial update is a read-modify-write.
+
+==================  =============================================  =================================================
+macros              organisation                                   access and hazards
+==================  =============================================  =================================================
+histogram,          macro = 2 x channel + tile bit 4, address =    A pair touches one word in each of three macros.
+six 256x64          tile[3:0] x 16 + bin. Each word packs a        Pairs come at most every other cycle, so reads
+                    13-bit count and two 25-bit sums, one per      take the even cycles and writes the odd ones. A
+                    lens.                                          pair that hits the bin its predecessor is still
+                                                                   writing takes the value from a one-entry
+                                                                   forward. A bin about to overflow is scaled
+                                                                   down, and later pairs enter it at the matching
+                                                                   scale.
+tables,             two sets of 256 words, address = lens x 128 +  Only the back set is written, by the solver. The
+two 256x128         tile row x 8 + tile column. Each word packs    sets change places at the frame start gate,
+                    gain and offset (16 bits each) for the three   before any column of the frame is cached, so
+                    channels, and bits 127 to 96 are zero.         every column of a frame comes from one set. As
+                                                                   long as a solved set has not been swapped in,
+                                                                   the overlap port closes after the next
+                                                                   ``ovl_in_tlast``.
+grid,               macro = luma bin, address = cell row x 16 +    A flush adds the lanes' accumulators for a cell
+eight 256x128       cell column / 2. Each word packs two cells of  together and does one read-modify-write per
+                    64 bits, each a 33-bit sum and a 21-bit        macro. Because adjacent cells share a word, a
+                    count.                                         flush can find its word still being written by
+                                                                   the one before, and then takes it from a
+                                                                   forward.
+gains,              macro = cell row parity, address = (cell row   The grid processor writes them after a frame,
+two 256x128         / 2) x 32 + cell column. Each word packs the   and the slice reads them between ``fill_start``
+                    eight 16-bit gains of one cell.                and the frame end, so the two never meet. A read
+                                                                   of both macros returns two cell rows of one
+                                                                   column, which fills a cache column in a cycle.
+==================  =============================================  =================================================
+
+The field widths check out at the design point. A 240 x 240 cell holds
+57,600 pixels. The unnormalized [1 2 1] blur grows a count by up to 4 in x,
+4 in y and 2 in luma (a cell's pixels can fill one bin, but then not its
+neighbours), 32 in all. So 1,843,200 needs 21 bits, and 1,843,200 x 4095 =
+7.55e9 needs 33. A histogram bin caps at 8,191 pairs, and 8,191 x
+4095 = 33,542,145 still fits 25 bits. The 1,536 histogram bins fill the six
+256-word macros exactly, as do the 4,096 grid cells in eight macros of 256
+words with two cells a word.
+
+Clock gating and operand isolation
+----------------------------------
+
+Every register with a load condition is written with an enable, and
+synthesis turns each group of registers that shares an enable into one
+integrated clock gate (``ICGx*_ASAP7_75t_*``). A gate serves 16 to 64 flops.
+Below 16 the gate's own power and area eat most of the saving, and above 64
+the gated net and the gate's enable timing get hard to hold. At least 90% of
+all flops must end up behind a gate. The ones that are not are mostly
+synchronizers and the valid and credit registers that run every cycle.
+
+In the lanes each register group is enabled by the valid bit one stage
+upstream. An enable therefore starts at a register one stage back and never
+crosses the lanes. This matters because a gate's clock arrives ahead of the
+flops it drives, so its enable has less than a cycle to settle.
+
+Multipliers and wide adders take their operands from gated registers, and
+those keep their value while the stage is empty, so an idle multiplier does
+not toggle. Where an operand comes from logic without a gate, it is masked
+with the stage's valid bit.
+
+Every gate has its test enable on ``scan_en``, so in shift every gate passes
+the clock and every flop shifts.
+
+Scan
+----
+
+Plain flops are replaced by scan flops (``SDFH*``) once the floorplan
+stands. The 16 chains are stitched after global placement in order of
+location, so that each chain follows a short path through its own region,
+and their lengths are balanced to within one flop. The chain length is the
+flop count over 16, taken from the first stitched run and recorded in runs/.
+``SDFHx1`` has only an inverted output, so the data inverts at every flop
+along a chain, and a pattern comes out of a chain of odd length inverted.
+
+The ``reg_clk`` flops stand at the start of one chain, followed by a
+lockup latch (``DLLx1``) before the first ``clk`` flop. In shift the two
+clocks have one phase but separate trees, and the latch gives the hop between
+them half a period of hold margin. No chain may end on a synchronizer's first
+stage, because that flop must drive only the second stage. A chain ending
+there would hang the scan output port and its wire on a node that can be
+metastable, and the crossing check fails it.
+
+In ``shift`` ``scan_en`` is free and is timed against the 5 ns period. With
+40% of the period outside the block it has 5.0 - 2.0 - 0.15 = 2.85 ns to
+arrive at all scan flops and clock gates, and it gets a buffer tree of its
+own. In ``func`` it is held at 0 by case analysis.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle twice as long west to east as it is high. It
+starts at 63% utilization, counting cells, tap cells and macros.
+
+==============================  ==============================================
+quantity                        value
+==============================  ==============================================
+twelve 256x128 macros           12 x 16.72 x 84.0 = 16,854 um2
+six 256x64 macros               6 x 16.72 x 42.0 = 4,213 um2
+macros together                 21,067 um2
+standard cells, expected        about 13,000 um2
+core area at 63%                (21,067 + 13,000) / 0.63 = 54,075 um2
+2:1 rectangle                   height = sqrt(54,075 / 2) = 164.4 um
+chosen outline                  330 x 165 um = 54,450 um2 (62.6%)
+==============================  ==============================================
+
+The first placed run gives the area from which the outline is frozen at RTL
+freeze, and that run and the frozen figures are recorded in runs/. The macro
+row sets a floor under the long side. Five pairs with 12 um channels and the
+gains pair with its 30 um channel take 5 x (2 x 16.72 + 12) + (2 x 16.72 +
+30) = 290.6 um, and with a 2 um halo on the outer side of each pair the row
+needs about 315 um. A smaller placed area can therefore lower the height but
+not much of the width.
+
+Arrangement
+~~~~~~~~~~~
+
+::
+
+                reg port, scan       pix_in   clk, rst_n          ovl_in
+            +---------------+-------------------------+------------------------+
+            | register port | pixel input,            | H0|H1   H2|H3   H4|H5  |  42 um
+            | (reg_clk)     | color lanes, luma,      +------------------------+
+            |               | splat accumulators      | solver                 |
+   raw_in   | stage 1 =================== stage 2 ==================== stage 3 |   raw_out
+            | register file, grid processor, slice arithmetic, output FIFO     |
+            +------------------------------------------------------------------+
+            | G0|G1   G2|G3   S0 |out| S1   G4|G5   G6|G7   T0|T1              |  84 um
+            +------------------------------------------------------------------+
+                                    pix_out
+
+G0 to G7 are the grid macros, S0 and S1 the gains, T0 and T1 the tables and
+H0 to H5 the histogram. The twelve 256x128 macros stand in one row along the
+south edge, in facing pairs. A macro's pins are all on one long side (M4,
+west in its own orientation), so the west macro of each pair is mirrored and
+both pin edges face the channel between them, where the pair's interface
+registers and hold buffers stand. Grid and table channels are about 12 um.
+The gains channel is about 30 um wide. It carries only the gains' interface
+registers and hold buffers, the output registers and the ``pix_out`` pins,
+and the output FIFO and the slice's arithmetic are placed above the row
+because the channel has no room for them.
+
+With two grid pairs to the west of the gains pair and two grid pairs and the
+table pair to the east, the gains channel falls about 25 um west of the
+centre line if the gaps between pairs are equal. The ``pix_out`` pins and
+the pixel column follow that channel rather than the exact centre.
+
+In the north-east the six histogram macros form three facing pairs against
+the north edge, close to the overlap pins. The solver is placed under them,
+which puts it above the table pair at the east end of the south row. From
+the ``pix_in`` pins the color lanes and then the slice go down the block
+toward the gains channel. Table reads go from the table channel in the
+south-east to the lanes' column cache, which is filled ahead of each line,
+so a register stage on that route costs fill time only. Every macro gets a 2
+um halo, and each channel gets soft placement blockages at its mouths, so
+that the placer does not crowd the logic where the channel's wires enter.
+
+Pins
+~~~~
+
+The pin counts below are taken from the port list of the top at ``LANES`` =
+2. Each port's width is evaluated and summed over the edge that its
+interface is assigned to.
+
+=====  ========================================================  ===========================  =====
+edge   interfaces                                                count                        pins
+=====  ========================================================  ===========================  =====
+north  ``clk``, ``rst_n``, pixel input, overlap input            2 + (72 + 4) + (77 + 3)      158
+south  pixel output                                              72 + 4                       76
+west   raw input, register port, scan                            (256 + 16 + 2) + 85 + 33     392
+east   raw output                                                256 + 16 + 2                 274
+=====  ========================================================  ===========================  =====
+
+The register port's 85 pins are ``reg_clk``, ``reg_rst_n``, ``reg_req``,
+``reg_write``, ``reg_ack``, 16 address bits and 32 bits of data each way.
+The scan pins are ``scan_en`` and 16 chains in and out. In general the north
+edge has 36 x ``LANES`` + 86 pins and the south 36 x ``LANES`` + 4, and the
+other two do not depend on ``LANES``.
+
+West and east pins use the horizontal layers M4 and M6, north and south pins
+the vertical layers M5 and M7. The register-port and scan pins sit in the
+north part of the west edge, next to the register port.
+
+Raw bus
+~~~~~~~
+
+The raw bus has 273 wires eastward (256 data, 16 sideband, valid) and the
+credit westward. Its pins are on both edges in bit order and at the same
+heights, so that the chip's bus runs straight through. Stage 1 stands at the
+west edge, stage 2 at the centre and stage 3 at the east edge, which makes
+two hops of 330 / 2 = 165 um, each given a full cycle. The bus runs on M4
+and M6 in the free band between the south row (84 um plus its halo) and the
+histogram row (42 um plus its halo). That band lies between 86 um and 121 um
+above the south edge, 35 um high, and the raw pins of both edges stand
+within it. In that band M4 has 729 tracks and M6 547, so the bus takes about
+a fifth of them.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M1 to M7, and M8 and M9 carry only power. The macros
+obstruct M1 to M4, so signal wires on M5 to M7 may cross over them.
+
+Power grid
+----------
+
+The cells' VDD and VSS rails on M1 are doubled by M2 followpins. Via stacks
+run from the followpins to horizontal straps on M8, which meet vertical M9
+straps. M3 to M7 carry no straps over the standard cells, only the via
+stacks, to leave those layers to the signals. A macro's supply pins are M4
+stripes that run across its whole body, inside its M1 to M4 obstruction. The
+stacks for a macro therefore land on those stripes from straps above the
+body, and each macro has straps of both rails on M9 running over it. With
+macros 16.72 um wide, that means a VDD and a VSS strap over each one.
+
+The block is fed at points on its M9 straps, every 40 um on each rail.
+On a 330 x 165 um outline that is about 8 x 4 points a rail. Static drop is
+judged at TT, with each 256x128 macro taken at 1.6 mW and each 256x64 at
+0.9 mW, and the standard cells at the power of the testbench workload.
+
+==========================  ===========================================
+quantity                    value
+==========================  ===========================================
+supply at TT                0.70 V
+drop limit per rail         3% = 21 mV
+macro power                 12 x 1.6 + 6 x 0.9 = 24.6 mW (35 mA)
+feed points                 M9 straps, 40 um pitch, each rail
+==========================  ===========================================
+
+The 3% is the block's share of the chip's drop budget. The chip's own drop
+from its bumps to these feed points adds to it, which the integration notes
+take up.
+
+Timing budgets
+--------------
+
+Every register-to-register path has the period less the setup uncertainty,
+680 - 20.4 = 659.6 ps. The 5% OCV then comes off each path's own cell and
+wire delay. Port budgets count from the mean clock arrival at the port
+registers, whose clocks must stay within 5% of the period (34 ps) of that
+mean.
+
+======================================  ======================================================  ==========
+path                                    arithmetic                                              budget
+======================================  ======================================================  ==========
+pixel and overlap ports, 270 ps out     659.6 - 270                                             390 ps
+pixel output port, 340 ps out           659.6 - 340                                             320 ps
+raw bus end, 370 ps out                 659.6 - 370                                             290 ps
+raw bus hop, 165 um                     register to register                                    659.6 ps
+``pix_in_tuser`` to ``pix_in_tready``   659.6 - 270 - 270                                       120 ps
+SRAM read, ``rd_out`` to capture        659.6 - 1.1 x 218 (239.8) - flop setup (about 25)       395 ps
+SRAM input, register to macro pin       659.6 - 1.1 x 50 (55) - 40 (early macro clock) -        500 ps
+                                        flop clock to output (about 65)
+macro hold at the pin                   1.1 x 50 + 8                                            63 ps
+register port, 2.0 ns out               5000 - 2000 - 150                                       2.85 ns
+``scan_en`` in ``shift``                5000 - 2000 - 150                                       2.85 ns
+crossings ``clk`` and ``reg_clk``       ``set_max_delay`` of one core period                    680 ps
+======================================  ======================================================  ==========
+
+The flop figures are read from the kit's Liberty for ``SDFHx1`` at LVT, at
+moderate slew and load (SS here, and FF for the hold case below).
+
+The port budgets apply per interface in both directions, so
+``pix_in_tready`` also has 390 ps and ``pix_out_tready`` 320 ps. That is a
+short wire and a buffer, so every port register stands next to its pin. The
+raw bus gets 290 ps at each end for the same reason, so stage 1 and stage 3
+sit at the pins. One path crosses the block from pin to pin. While a frame
+start is awaited, ``pix_in_tready`` follows ``pix_in_tuser`` in the same
+cycle (a start of frame is held, any other beat is taken), and that path has
+only the 120 ps left between two 270 ps budgets. The two pins stand side by
+side, and the logic between them must be a gate or two with the registered
+state.
+
+The macros have only a typical view, so sign-off derates them by 10%. A
+read then takes 239.8 ps, which leaves about 420 ps to the capture register
+and about 395 ps for the wire once that flop's setup is paid. Note that the
+macro's own setup (55 ps with the derate) does not enter this sum. It binds
+the macro's inputs, and subtracting it from the read would leave only 365 ps.
+So about 400 ps is left for the route from ``rd_out`` to the register that
+captures it, and the early macro clock adds about 40 ps to that. On the input
+side the same 40 ps is lost, and about 500 ps is left for the wire from the
+launching register to the macro pin.
+
+A 12 x 16 product is split over two stages. After the flop's clock to output
+and setup, about 570 ps of logic remain, which is 10 to 12 levels of ASAP7
+logic at SS. Reducing the partial products takes most of that, so the final
+carry-propagate add and the rounding go in the second stage. No path is
+multicycle. The crossings between ``clk`` and ``reg_clk`` are bounded by
+``set_max_delay`` with ``-ignore_clock_latency`` and have hold removed with
+``set_false_path -hold``. The two reset pins enter synchronizers and are
+bounded the same way. Apart from these and the case analysis on
+``scan_en``, nothing is excepted.
+
+Macro clocking and hold
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros need 50 ps of hold on every input, 55 ps with the derate, and 63
+ps with the hold uncertainty. Left to the tree builder, the 18 macro clock
+pins would form a tree of their own whose arrivals spread over the whole
+block, and a macro clocked late needs many buffers on each of its inputs.
+We take the macro clock pins off the net before clock tree synthesis and
+hang each one afterwards on an early leaf of the register tree of its own
+channel, about 40 ps ahead of the channel's registers. That leaves 63 - 40 =
+23 ps for the data to cover after the register's clock edge.
+
+Our arithmetic gives fewer buffers than the budget here. The launching
+flop's clock to output at FF is about 30 ps, so with the full 40 ps advance
+the path needs almost no added delay. We keep the budget of about five
+buffers an input (10,500 cells) because the advance is set on the slow
+corner's tree and shrinks at FF, and OCV and the spread of arrivals within a
+channel come on top. The count comes from the first hold repair after the
+tree and is recorded in runs/. If it comes out well below the budget, the
+placed count falls by up to about 10,000 with it, and the choice of
+``LANES`` is checked again against the planned 80,000.
+
+The block is one flat level, so its timing is already flat and there is no
+hierarchy inside it to time across.
