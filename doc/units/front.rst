@@ -1,0 +1,289 @@
+Pixel input, lens correction and luma
+=====================================
+
+The front of the pixel path (``ltm_pix_front``) takes the beats of
+``pix_in``, gives each lane its position in the lens table, corrects R, G
+and B with the interpolated gain and offset of its lens, and computes the
+luma of the corrected pixel. The arithmetic is that of the Baranof-LTM
+specification (sections Lens correction and Luma). We blend the table in y
+once per column, when the column enters a cache shared by the lanes, so the
+lanes only interpolate in x. No stage stalls. Every beat reaches
+``cl_valid`` exactly 9 cycles after the cycle in which ``beat_in`` marks it.
+
+=====================  ====================================================================
+module                 work
+=====================  ====================================================================
+``ltm_pix_front``      stage valids and frame flags, shared left columns, fill handshake
+``ltm_pix_in``         frame start rules, ``pix_in_tready``, beat counters, x weights,
+                       input register
+``ltm_table_cache``    walker, table reads, y blend, interval queue, the beat's interval
+``ltm_color_lane``     one per lane: x interpolation, gain and offset, rounding, saturation
+``ltm_param_lerp``     the three-stage interpolation of six parameters, used by the cache
+                       and the lanes
+``ltm_luma``           the two luma stages of a lane
+=====================  ====================================================================
+
+Ports
+-----
+
+======================  =====  ================  ================================================
+port                    dir    width             use
+======================  =====  ================  ================================================
+``cfg``                 in     ``cfg_t``         ``cell_w``, ``row_h``, ``seam``,
+                                                 ``recip_tile_w``, ``recip_row_h``
+``pix_in_tdata``        in     36 x ``LANES``    R in [11:0], G in [23:12], B in [35:24] of each
+                                                 lane
+``pix_in_tvalid``       in     1
+``pix_in_tready``       out    1                 see Frame start and input rules
+``pix_in_tlast``        in     1                 checked only
+``pix_in_tuser``        in     1                 start of frame
+``pix_credit``          in     1                 register: a beat may be taken in this cycle
+``beat_in``             out    1                 a beat of the frame is taken
+``frame_go``            in     1                 pulse: the frame may start
+``sof_pending``         out    1                 a start-of-frame beat waits at the port
+``frame_end``           out    1                 pulse, the cycle after the frame's last beat
+``frame_cut``           out    1                 pulse, the cycle after an early start of frame
+``status_line_length``  out    1                 pulse, at most one a line
+``status_early_sof``    out    1                 pulse, with ``frame_cut``
+``status_missing_sof``  out    1                 pulse for each beat dropped before a frame start
+``fill_start``          in     1                 pulse: load line 0 of the next frame
+``fill_done``           out    1                 pulse: line 0 is loaded
+``tab_rd_en``           out    1                 register: table read
+``tab_rd_addr``         out    8                 register: lens x 128 + row x 8 + column
+``tab_rd_data``         in     128               the cycle after the read
+``tab_valid``           in     1                 0 makes every tile unity gain and zero offset
+``cl_valid``            out    1                 register: a corrected beat
+``cl_sof``              out    1                 first beat of the frame
+``cl_eol``              out    1                 last beat of a line, by count
+``cl_eof``              out    1                 last beat of the frame
+``cl_cut``              out    1                 pulse without ``cl_valid``: the frame was cut
+``cl_rgb``              out    36 x ``LANES``    corrected RGB, same layout as ``pix_in_tdata``
+``cl_luma``             out    12 x ``LANES``    luma of lane ``l`` in [12l+11:12l]
+======================  =====  ================  ================================================
+
+Every output except ``pix_in_tready``, ``beat_in`` and ``sof_pending``
+depends on registers only. The three flags of ``cl_*`` are forced low when
+``cl_valid`` is low.
+
+Frame start and input rules
+---------------------------
+
+The input is either awaiting a frame start or running a frame. Reset puts it
+in the first state, and ``frame_go`` moves it to the second.
+
+=====================  ===========================  ==========================================
+state                  ``pix_in_tready``            a beat that is taken
+=====================  ===========================  ==========================================
+awaiting a frame       ``~start``                   is dropped, ``status_missing_sof`` pulses
+running, first beat    ``pix_credit``               starts the frame at x = 0, y = 0
+running, later beats   ``pix_credit & ~start``      is the next beat of the frame
+reset and clear        0
+=====================  ===========================  ==========================================
+
+Here ``start`` is ``pix_in_tvalid & pix_in_tuser``. The clear is the 256
+cycles after a core reset in which the grid and histogram memories are
+cleared, and the port takes nothing during it. The unit counts them itself, and the frame
+controller, which waits for the clear, cannot start a frame before.
+
+A start-of-frame beat is therefore never taken while a frame start is
+awaited. It waits at the port with ``sof_pending`` high until the frame
+controller has loaded the configuration, swapped the tables and filled the
+caches, and it is taken after ``frame_go`` as soon as ``pix_credit`` allows.
+Inside a frame, a beat with ``pix_in_tuser`` is refused in the same way. In
+the cycle it is first presented the input returns to awaiting a frame start,
+and ``frame_cut`` and ``status_early_sof`` pulse in the next cycle. The beat
+stays at the port and starts the next frame, so it sees the same latency as
+every other beat, and the frame-timing sideband stays aligned.
+``pix_in_tvalid`` and ``pix_in_tuser`` are the only ports in the cone of
+``pix_in_tready``, because a start of frame has to be refused in the cycle
+it appears. The rest of the cone is registers (``rst``, the state,
+``pix_credit`` and the end of the clear), two gates deep.
+
+Lines are counted, never taken from ``pix_in_tlast``. A frame has
+16 x ``row_h`` lines of 32 x ``cell_w`` / ``LANES`` beats. The input
+register compares ``pix_in_tlast`` with the count on every beat of the
+frame, and the first mismatch of a line pulses ``status_line_length``. A
+short line (``tlast`` early) and a long one (``tlast`` late) both count on,
+so the coordinates of the rest of the frame never move. The last beat of
+line 16 x ``row_h`` - 1 ends the frame. ``frame_end`` pulses in the next
+cycle, and from that cycle on a frame start is awaited again.
+
+Coordinates and x weights
+-------------------------
+
+Registers hold the position of the next beat: the column inside its cell
+(0 to ``cell_w`` - ``LANES``, in steps of ``LANES``), the cell column (0 to
+31), the line inside its row and the row. The tile and lens follow from the
+cell column alone, because the seam column is a whole number of cells and a
+tile is two cells. With ``k`` = (cell column - ``SEAM``) mod 16 and the lens
+given by bit 4 of the same difference (0 is lens A), ``k`` counts half tiles
+from the start of the lens.
+
+==========  =====================  ===============================================
+``k``       ``c0``, ``c1``         lens-local offset in the interval
+==========  =====================  ===============================================
+0           0, 0                   none, ``fx`` = 0
+1 to 14     (k - 1) div 2, + 1     ((k - 1) mod 2) x ``cell_w`` + column in cell
+15          7, 7                   none, ``fx`` = 0
+==========  =====================  ===============================================
+
+A new interval starts at the first beat of a line, and at the first beat of
+each cell with ``k`` = 0 or ``k`` odd. Because ``cell_w`` is a multiple of
+2 x ``LANES``, every beat lies inside one cell and all its lanes share
+``c0`` and ``c1``.
+
+Each lane has an accumulator that holds offset x ``RECIP_TILE_W`` + 512. It
+is loaded with ``l`` x ``RECIP_TILE_W`` + 512 at the start of an interval
+and grows by ``LANES`` x ``RECIP_TILE_W`` per beat. When ``SEAM`` is even
+and not 0 the line starts in the second half of an interval, and the
+accumulator starts at ``cell_w`` x ``RECIP_TILE_W`` + ``l`` x
+``RECIP_TILE_W`` + 512. That product is formed by shift and add in the ten
+cycles after ``fill_start``. With the bias, the rounded weight is bits
+[29:10] of the accumulator, with its lowest bit cleared when bits [9:0] are
+zero (a tie, rounded to even), clamped to 1023.
+
+As an example, with ``cell_w`` = 8, ``SEAM`` = 0 and two lanes,
+``RECIP_TILE_W`` is 65536. Beat 6 holds x = 12 and 13, in cell 1 (``k`` = 1)
+of lens A, between tile columns 0 and 1. Its offsets are 4 and 5, so the
+lanes get ``fx`` = 256 and 320.
+
+Table column cache
+------------------
+
+The lanes need, for the beat's interval, the left column ``P(c0)`` and the
+difference ``P(c1) - P(c0)`` of all six parameters, blended in y with the
+line's row weight. We call the pair an interval entry. A walker steps through
+the intervals of each line in beat order, reads the table rows of each new
+column, and a pair former turns the blended columns into entries in a queue
+of four. The beat that starts an interval takes the queue head into the
+registers that the lanes read in stage 2. A line change needs nothing
+special, because the next line's first entry was formed, with the next
+line's row weight, while the current line was still running. Lines can
+therefore follow each other back to back, with rows off the tile centres
+blended exactly (design review, DR-6).
+
+The walker visits the 32 cells of a line in turn:
+
+==============================  ===========================  =========================================
+cell                            reads                        entry
+==============================  ===========================  =========================================
+first of the line, ``k`` = 0    column 0                     ``P(0)``, difference 0
+first of the line, ``k`` = 15   column 7                     ``P(7)``, difference 0
+first of the line, otherwise    columns ``c0`` and ``c1``    ``P(c0)``, ``P(c1) - P(c0)``
+``k`` = 0                       column 0 of the new lens     ``P(0)``, difference 0
+``k`` odd, 1 to 13              column ``c1``                previous column, ``P(c1)`` - previous
+``k`` = 15                      none                         previous column (7), difference 0
+``k`` even, 2 to 14             none                         none, the interval goes on
+==============================  ===========================  =========================================
+
+Every column costs two reads, rows ``r0`` and ``r1`` of the walker's line,
+one in each cycle. The walker keeps its own line counters and row weight
+accumulator (offset x ``RECIP_ROW_H`` + 512, with the top and bottom edges
+of the specification's interpolation positions), and updates them after the
+last cell of each line. A column takes these cycles:
+
+=====  ======================================================================
+cycle  work
+=====  ======================================================================
+0      walker decision, ``tab_rd_en`` and ``tab_rd_addr`` (row ``r0``) registered
+1      macro reads row ``r0``, row ``r1`` issued
+2      row ``r0`` captured from ``tab_rd_data``, macro reads row ``r1``
+3      row ``r1`` captured
+4      difference of the rows, unity gain and zero offset when ``tab_valid`` is 0
+5      partial products with ``fy``
+6      join, rounding bias and tie flag
+7      blended column ``P``
+8      pair former writes the queue entry, which can be taken from cycle 9
+=====  ======================================================================
+
+The walker starts a new entry only while fewer than four entries are
+issued and not yet taken. At the smallest geometry (``cell_w`` = 8, two
+lanes) an interval can be as short as four beats: ``k`` = 0, ``k`` = 15, and
+the half intervals at the ends of a line. The hardest case is a line that
+ends in a half interval, followed at once by a line that starts with two
+columns. With three entries, an entry arrived there in the cycle before the
+beat that took it, with no margin left. With four, every run of the unit testbench found each
+entry written at least 7 cycles before the beat that takes it. An
+assertion checks that the queue is never empty when a beat takes an entry.
+
+``fill_start`` empties the queue, drops every token in flight and starts the
+walker at line 0 with the new configuration and the table set just swapped
+in, so a frame never mixes two sets (design review, DR-7). ``fill_done``
+pulses when the queue is full and the weight constants are loaded, 20 to
+23 cycles after ``fill_start`` depending on the first columns of the line.
+The walker stops after the last line, long before the frame ends. A cut
+stops it in the cycle of ``frame_cut``, and ``tab_rd_en`` is low from the
+next cycle on.
+
+Color lanes
+-----------
+
+=====  ==========================================================================
+stage  work
+=====  ==========================================================================
+1      input register: pixels, three copies of each lane's ``fx``, frame flags;
+       the interval entry (shared by the lanes)
+2      difference x ``fx[9:5]`` and difference x ``fx[4:0]`` + 512, six parameters
+3      join, register bits [27:10] and the tie flag
+4      left column + rounded product, six parameters
+5      ``p`` x ``gain[15:8]`` and ``p`` x ``gain[7:0]`` + 2048, per channel
+6      (high product + offset) x 256 + low product, register bits [30:12] and the
+       tie flag
+7      round half to even, saturate to 0 to 4095
+8      77 R + 128, 150 G and 29 B as shift-and-add trees
+9      sum, round half to even, ``cl_*`` registered
+=====  ==========================================================================
+
+Every rounding in the unit adds half an LSB early and detects a tie by zero
+low bits after the add. It then clears the lowest bit of the quotient, which
+gives ``rne`` exactly for positive and negative values. Each register of
+stage ``n`` is enabled by the valid bit of stage ``n`` - 1, so the operands
+of every multiplier and wide adder hold still in empty stages. The copies of
+``fx`` each drive one channel's gain and offset, to keep their fan-out low.
+
+Beat stream
+-----------
+
+``cl_sof``, ``cl_eol`` and ``cl_eof`` come from the beat counters and travel
+with the beat. ``cl_cut`` enters the stage-1 register in the cycle an early
+start of frame is refused, with no valid beat, and leaves 9 cycles later,
+after the last beat of the cut frame. Beats that precede the cut keep their
+fixed latency.
+
+Verification
+------------
+
+The unit testbench (``tb/unit/front``) drives the front with AXI4-Stream
+beats, a stand-in for the frame controller and a two-set table store that
+answers one cycle after ``tab_rd_en``. It compares every ``cl_*`` beat, and
+the latency of each, with the reference model's ``ltm_front_pixel``, and
+checks the input rules with its own model of them. The new table set comes
+with every frame after the first, with gains and offsets drawn near unity,
+over a wider range, or over the whole 16 bits. The first frame runs with
+``tab_valid`` = 0.
+
+=================  ================================================================================
+run                content
+=================  ================================================================================
+``stream``         frames back to back at full rate, ``cell_w`` 8 and 12, ``row_h`` 2 and 3,
+                   ``SEAM`` 0, even and odd
+``random``         the same with gaps in ``tvalid`` and in ``pix_credit``
+``sweep``          ``cell_w`` = 8 with every ``SEAM`` from 0 to 15, at full rate and with gaps
+``tall``           ``row_h`` 5 and 6
+``rules``          dropped beats before a frame start, early starts of frame anywhere in a frame,
+                   a short and a long line, extra beats after a frame's end
+reset              core resets of 4 cycles every 7,001 or 9,000 cycles, in and between frames
+``LANES`` 1 and 3  random, rules and (3 lanes) the ``SEAM`` sweep at ``cell_w`` = 12
+=================  ================================================================================
+
+``tb/unit/front/run.sh`` lints the unit, builds the testbench with
+Verilator into ``build/front`` and runs each of these. It then runs the
+testbench once for each check with that check's expectation deliberately
+wrong (the data, flags, latency, table set of the first line, dropped
+beats, cuts, line lengths, frame ends and their timing, ``beat_in``,
+``pix_in_tready`` in both states, in reset and during the clear, and the
+read window) and requires that check to fail. It also builds the unit with a one-entry cache
+and requires the queue assertion to fire. Every run passed, and every broken
+expectation failed on its own check. The rules run and a reset run were also
+run in a four-state simulator, with ``pix_in_tuser`` unknown until the first
+beat, and passed with every compared output known.
