@@ -74,12 +74,17 @@ reset             effect
                   invalid and read as unity. ``pix_in_tready`` and ``ovl_in_tready`` are held low
                   through the reset and through the 256-cycle memory clear after it, and the
                   register port acknowledges nothing until the core is out of reset.
-``reg_rst_n``     Only the ``reg_clk`` side of the register port is reset. ``reg_ack`` is low while
-                  it is asserted. The configuration in the core is kept, and a request still held
-                  when the reset ends is served as a new request.
+``reg_rst_n``     Only the ``reg_clk`` side of the register port is reset. ``reg_ack`` is low from
+                  the fourth ``reg_clk`` edge after the pin falls until the reset ends. The
+                  configuration in the core is kept, and a request still held when the reset ends
+                  is served as a new request.
 either            The raw pass-through is not reset. It keeps moving beats and credits through a
                   reset of either domain.
 ================  ================================================================================
+
+At power-up both resets must be asserted, in either order, before either is
+released. The core reset gives the ``reg_clk`` side of the register port its
+first state.
 
 Note that an access started while the core is in reset waits for its
 acknowledge until the core is out of reset. A bus master with a time-out must

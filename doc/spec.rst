@@ -229,6 +229,10 @@ acknowledge a request until the core is out of reset. The raw pass-through
 has no reset: it cannot refuse a beat, so a core reset neither drops nor adds
 beats or credits.
 
-``reg_rst_n`` resets only the register port's ``reg_clk`` side. While it is
-asserted ``reg_ack`` is low. A request still held when it ends is served as
-a new request. Configuration in the core is kept.
+``reg_rst_n`` resets only the register port's ``reg_clk`` side. It passes
+through a synchronizer, so ``reg_ack`` is low from the fourth ``reg_clk``
+edge after ``reg_rst_n`` falls until the reset ends. A request still held
+when it ends is served as a new request. Configuration in the core is kept.
+
+At power-up both resets must be asserted, in either order, before either is
+released, because the core reset gives the ``reg_clk`` side its first state.

@@ -91,7 +91,9 @@ module baranof_ltm #(
   logic                frame_start;
   logic [STATUS_W-1:0] status_set;
 
-  ltm_reg_port u_regs (
+  ltm_reg_port #(
+    .LANES (LANES)
+  ) u_regs (
     .reg_clk        (reg_clk),
     .reg_rst_n      (reg_rst_n),
     .reg_req        (reg_req),
