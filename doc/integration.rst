@@ -63,7 +63,7 @@ Resets
 Each clock domain has its own active-low reset, and either may be asserted
 alone at any time. The pin is synchronized inside the block, so it may
 change asynchronously, but it must stay low for at least two periods of its
-clock, and that clock must be running. The domain leaves reset two cycles
+clock, and that clock must be running. The domain leaves reset three cycles
 after the pin rises.
 
 ================  ================================================================================
@@ -88,7 +88,7 @@ first state.
 
 Note that an access started while the core is in reset waits for its
 acknowledge until the core is out of reset. A bus master with a time-out must
-allow for the reset pulse plus the two-cycle synchronizer.
+allow for the reset pulse plus the three cycles of the synchronizer.
 
 Port budgets
 ------------
@@ -113,10 +113,8 @@ scan                  ``scan_*``                                       40% of th
 
 For an input the figure is the latest arrival at the pin, and for an output
 it is the time that the chip's path from the pin to its capture register
-needs, setup included. One path crosses the block from pin to pin. While a
-frame start is awaited, ``pix_in_tready`` follows ``pix_in_tuser`` in the
-same cycle, so the stitcher's ``tvalid`` and ``tuser`` must not depend on
-``pix_in_tready`` in the same cycle, as AXI4-Stream already requires.
+needs, setup included. No path crosses the block from pin to pin, since
+every ready and acknowledge output is driven from a flop.
 
 Pins
 ----

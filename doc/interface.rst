@@ -60,17 +60,23 @@ port                   dir   width  clock        meaning
 ``scan_out``           out   16     both         scan chain outputs
 =====================  ====  =====  ===========  =============================================
 
-Every output is driven from a register, except ``pix_in_tready``, which
-also depends on ``pix_in_tvalid`` and ``pix_in_tuser`` in the same cycle so
-that a start of frame can be refused when it first appears.
+Every output is driven from a register. In particular ``pix_in_tready``,
+``ovl_in_tready`` and ``reg_ack`` come straight from flops, and no input
+reaches them in the same cycle.
 
 Resets
 ------
 
-Each reset pin is sampled by a two-flop synchronizer, so it may change at
-any time, but it must stay low for at least two cycles of its own clock,
-with that clock running. Its domain enters reset two or three cycles after
-the pin falls and leaves it two or three cycles after the pin rises. Either
+Each reset pin is sampled by a two-flop synchronizer followed by one more
+register, so it may change at any time, but it must stay low for at least
+two cycles of its own clock, with that clock running. Its domain enters
+reset three or four cycles after the pin falls and leaves it three or four
+cycles after the pin rises. The flops behind ``pix_in_tready``,
+``ovl_in_tready``, ``pix_out_tvalid`` and ``reg_ack`` are cleared from the
+synchronizer's output, one cycle ahead of the rest of their domain, so each
+of them is low in every cycle in which its domain is in reset. No port
+therefore accepts or offers a transfer while the logic behind it is in
+reset. Either
 reset may be asserted alone. At power-up both must be asserted, in any
 order, before either is released, because the ``reg_clk`` side of the
 register port takes part of its first state from the core reset.
@@ -79,7 +85,7 @@ register port takes part of its first state from the core reset.
 and every register to its reset value. ``pix_in_tready`` and
 ``ovl_in_tready`` are low during the reset and during the clear, the 256
 cycles after it in which the memories are cleared. ``pix_out_tvalid`` is low
-in reset. Tables and gains read as unity until they are written again. ``reg_rst_n`` resets only
+throughout the reset, and beats still in the output FIFO are lost. Tables and gains read as unity until they are written again. ``reg_rst_n`` resets only
 the ``reg_clk`` side of the register port and leaves the configuration as it
 is. Neither reset touches the raw pass-through. The register port's
 behaviour across each reset is given under Register port.
@@ -89,18 +95,26 @@ Pixel input
 
 The input either awaits a frame start or runs a frame. Reset puts it in the
 first state, and a frame starts only with a beat that has ``pix_in_tuser``
-set. In the table, ``start`` is ``pix_in_tvalid & pix_in_tuser`` and
-``credit`` is the output FIFO's room (described under Pixel output), which
-stays 1 while ``pix_out_tready`` is high.
+set. ``pix_in_tready`` is a register in every state. In the table, ``room``
+means that the block's two-beat input buffer has a free entry, which holds
+in every cycle while ``pix_out_tready`` is high (see Pixel output).
 
-=====================================  ======================  =========================================
-state                                  ``pix_in_tready``       a beat that is taken
-=====================================  ======================  =========================================
-reset and the clear                    0                       none
-awaiting a frame start                 ``~start``              is dropped and sets ``MISSING_SOF``
-frame started, first beat              ``credit``              starts the frame at x = 0, y = 0
-in a frame                             ``credit & ~start``     is the next beat of the frame
-=====================================  ======================  =========================================
+======================================  ==============================  ==========================================
+state                                   ``pix_in_tready``               a beat that is taken
+======================================  ==============================  ==========================================
+reset and the clear                     0                               none
+awaiting a frame start                  1 for one cycle, in the cycle   is dropped and sets ``MISSING_SOF``
+                                        after a beat without
+                                        ``pix_in_tuser`` is seen
+in a frame                              ``room``                        is the next beat of the frame
+in a frame, its last beat taken         0                               none
+======================================  ==============================  ==========================================
+
+While a frame start is awaited, the block looks at the beat on offer in one
+cycle and takes it in the next. A beat without ``pix_in_tuser`` is taken and
+dropped, and ``pix_in_tready`` is low again in the cycle after, while the
+block looks at the next beat. Stray beats are therefore dropped at half
+rate, one every two cycles.
 
 A start-of-frame beat is never taken while a frame start is awaited. It
 waits at the port until the frame start gate has opened, which needs all of
@@ -114,24 +128,30 @@ the following:
 
 The gate then loads the staged configuration if UPDATE is set, swaps in a
 newly solved lens table set if one is complete, and loads the first line's
-caches. The beat is taken after that, as soon as ``credit`` allows, and the
-frame uses that configuration and those tables throughout. A stitcher may
-therefore start sending before software has written the configuration.
+caches. ``pix_in_tready`` then rises and the beat is taken, with the same
+latency to ``pix_out`` as every later beat. The frame uses that
+configuration and those tables throughout. A stitcher may therefore start
+sending before software has written the configuration.
 
 Lines are counted and never taken from ``pix_in_tlast``. When
 ``pix_in_tlast`` is high on a beat that is not the last of its line, or low
 on the last beat of a line, ``LINE_LENGTH`` is set, at most once per line,
 and the count goes on, so the coordinates of the rest of the frame do not
-move. The last beat of line 16 x ``row_h`` - 1 ends the frame, and from the
-next cycle on a frame start is awaited again. Beats that follow without
-``pix_in_tuser`` are dropped and set ``MISSING_SOF``.
+move. The last beat of line 16 x ``row_h`` - 1 ends the frame.
+``pix_in_tready`` is low from the cycle after that beat is taken, so the
+next beat waits at the port. A start of frame waits there for the gate. A
+beat without ``pix_in_tuser`` is dropped as above, once the last beat of the
+frame has passed into the pipeline, a few cycles later under backpressure.
 
-A beat with ``pix_in_tuser`` inside a frame is refused in the cycle it is
-first presented and cuts the frame. ``EARLY_SOF`` is set, the grid
-statistics of the cut frame are discarded (the gains of the frame before it
-stay in use), and the beat then waits at the gate as the start of the next
-frame. The beats of the cut frame that were taken still leave on
-``pix_out``.
+A beat with ``pix_in_tuser`` inside a frame is taken like any other, because
+``pix_in_tready`` does not depend on the beat on offer. It cuts the frame.
+``EARLY_SOF`` is set, the grid statistics of the cut frame are discarded
+(the gains of the frame before it stay in use), and the beat is held in the
+block's input register as the start of the next frame. The beat after it may
+also have been taken. ``pix_in_tready`` is then low until the gate has
+opened for the held beat. These two beats are the only ones whose latency
+exceeds the fixed figure, by the time they wait for the gate. The beats of
+the cut frame that were taken still leave on ``pix_out``.
 
 Overlap input
 -------------
@@ -164,11 +184,11 @@ whatever ``pix_in_tlast`` said. Dropped beats produce nothing. A cut frame
 ends after its last taken beat, without ``pix_out_tlast`` unless that beat
 ended a line.
 
-The pipeline never stalls. The output FIFO holds 18 beats, and the input
-takes a beat only when the FIFO will have room for it, so
-``pix_out_tready`` low eventually holds ``pix_in_tready`` low, one cycle
-later at the earliest. With ``pix_out_tready`` high the block takes and
-delivers one beat in every cycle.
+Behind the input buffer the pipeline never stalls. The output FIFO holds 18
+beats, and a beat leaves the input buffer only when the FIFO will have room
+for it, so ``pix_out_tready`` held low eventually fills the buffer's two
+entries and holds ``pix_in_tready`` low. With ``pix_out_tready`` high the
+block takes and delivers one beat in every cycle.
 
 Latency
 -------
@@ -182,8 +202,10 @@ path                                                       cycles               
 =========================================================  =====================  ==============
 
 The pixel figure is fixed by design and the requirements allow at most 20.
-Note that a beat waiting in the FIFO while ``pix_out_tready`` is low falls
-behind this figure.
+It holds for the start of frame too, which waits at the port rather than
+inside. Note that a beat waiting in the FIFO while ``pix_out_tready`` is low
+falls behind this figure, and so do a start of frame held after a cut and
+the beat behind it (see Pixel input).
 
 Raw pass-through
 ----------------

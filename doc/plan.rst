@@ -50,8 +50,10 @@ Each domain has its own active-low reset pin (``rst_n`` for the core,
 ``reg_rst_n`` for the register port). The pin is treated like any other
 asynchronous input. It is sampled by a two-flop synchronizer in its own
 domain, and the synchronized level drives a synchronous, active-high reset
-(``core_rst`` in the core). The reset therefore takes effect and ends two
-cycles after the pin changes. We use no asynchronous reset anywhere because
+(``core_rst`` in the core) through one more flop. The reset therefore takes
+effect and ends three cycles after the pin changes. The ready and
+acknowledge flops at the ports are cleared from the synchronizer's earlier
+stage, so that no port takes a transfer in any cycle of its domain's reset. We use no asynchronous reset anywhere because
 ASAP7 has no scan flop with one, and with every reset synchronous, full scan
 needs no reset bypass.
 
@@ -398,7 +400,6 @@ pixel and overlap ports, 270 ps out     659.6 - 270                             
 pixel output port, 340 ps out           659.6 - 340                                             320 ps
 raw bus end, 370 ps out                 659.6 - 370                                             290 ps
 raw bus hop, 165 um                     register to register                                    659.6 ps
-``pix_in_tuser`` to ``pix_in_tready``   659.6 - 270 - 270                                       120 ps
 SRAM read, ``rd_out`` to capture        659.6 - 1.1 x 218 (239.8) - flop setup (about 25)       395 ps
 SRAM input, register to macro pin       659.6 - 1.1 x 50 (55) - 40 (early macro clock) -        500 ps
                                         flop clock to output (about 65)
@@ -415,12 +416,11 @@ The port budgets apply per interface in both directions, so
 ``pix_in_tready`` also has 390 ps and ``pix_out_tready`` 320 ps. That is a
 short wire and a buffer, so every port register stands next to its pin. The
 raw bus gets 290 ps at each end for the same reason, so stage 1 and stage 3
-sit at the pins. One path crosses the block from pin to pin. While a frame
-start is awaited, ``pix_in_tready`` follows ``pix_in_tuser`` in the same
-cycle (a start of frame is held, any other beat is taken), and that path has
-only the 120 ps left between two 270 ps budgets. The two pins stand side by
-side, and the logic between them must be a gate or two with the registered
-state.
+sit at the pins. No path crosses the block from pin to pin. Every ready and
+acknowledge output comes straight from a flop. While a frame start is
+awaited, the input samples ``tvalid`` and ``tuser`` into a register and
+decides a cycle later, so a stray beat is dropped at half rate and the
+start-of-frame beat waits at the port until the gate opens.
 
 The macros have only a typical view, so sign-off derates them by 10%. A
 read then takes 239.8 ps, which leaves about 420 ps to the capture register

@@ -188,13 +188,16 @@ Frame sequence
    (256 cycles) and marks tables and gains invalid. No pixel is accepted
    until software has written the configuration and set the update bit.
 2. A frame starts only at a beat with ``pix_in_tuser`` set. While a frame
-   start is awaited, a beat without it is accepted and discarded, and sets
-   the status bit ``MISSING_SOF``.
-3. The frame start gate holds the start-of-frame beat (``pix_in_tready``
-   low) until the grid processor and any running solver have finished. It
-   then loads the staged configuration if the update bit is set (clearing
-   the bit), swaps the tables if a new set is complete, loads the first
-   line's column caches, and only then accepts the beat.
+   start is awaited, a beat without it is accepted in the cycle after it is
+   offered and discarded, at most one every two cycles, and sets the status
+   bit ``MISSING_SOF``.
+3. The start-of-frame beat waits at the port (``pix_in_tready`` low) until
+   the frame start gate opens, which needs the grid processor and any
+   running solver to have finished. The gate then loads the staged
+   configuration if the update bit is set (clearing the bit), swaps the
+   tables if a new set is complete and loads the first line's column
+   caches, and only then is the beat accepted. It reaches ``pix_out`` at
+   the same latency as every other beat.
 4. During the frame each lane adds its pixel to its cell's running sum, and
    the histogram takes overlap pairs independently.
 5. The frame ends with the last beat of line ``16 x row_h - 1``. The grid
@@ -202,8 +205,9 @@ Frame sequence
 6. A line whose ``pix_in_tlast`` comes early or late sets ``LINE_LENGTH``.
    The line is taken to end at the programmed width, so the coordinates of
    the frame never drift. A beat with ``pix_in_tuser`` inside a frame sets
-   ``EARLY_SOF``. It is held in the input register while the cut frame is
-   ended and its statistics are discarded, and then starts the next frame.
+   ``EARLY_SOF``. It has already been accepted, and it is held in the input
+   register while the cut frame is ended and its statistics are discarded,
+   and then starts the next frame.
 7. After ``ovl_in_tlast`` the overlap port is held off while the solver
    reads and clears the histogram. The solver then fits, blends and writes
    the back table. While a complete set waits for its swap, the solver does
@@ -221,18 +225,22 @@ effect halfway through a frame, however its writes fall.
 Resets
 ------
 
-``rst_n`` resets the core domain. The pixel pipeline, histogram, grid,
+``rst_n`` resets the core domain. Its synchronizer starts and ends the core
+reset three cycles after the pin. The pixel pipeline, histogram, grid,
 solver, register file and frame state return to their reset values, tables
-and gains become invalid and the memories are cleared. ``pix_in_tready`` and
-``ovl_in_tready`` stay low throughout, and the register port does not
-acknowledge a request until the core is out of reset. The raw pass-through
+and gains become invalid and the memories are cleared. ``pix_in_tready``,
+``ovl_in_tready`` and ``pix_out_tvalid`` are low in every cycle of the core
+reset, because their flops are cleared one cycle ahead of the rest of the
+core, and the register port does not acknowledge a request until the core
+is out of reset. The raw pass-through
 has no reset: it cannot refuse a beat, so a core reset neither drops nor adds
 beats or credits.
 
 ``reg_rst_n`` resets only the register port's ``reg_clk`` side. It passes
-through a synchronizer, so ``reg_ack`` is low from the fourth ``reg_clk``
-edge after ``reg_rst_n`` falls until the reset ends. A request still held
-when it ends is served as a new request. Configuration in the core is kept.
+through a synchronizer of the same kind, so ``reg_ack`` is low from the
+fourth ``reg_clk`` edge after ``reg_rst_n`` falls and in every cycle of the
+``reg_clk`` side's reset. A request still
+held when that reset ends is served as a new request. Configuration in the core is kept.
 
 At power-up both resets must be asserted, in either order, before either is
 released, because the core reset gives the ``reg_clk`` side its first state.

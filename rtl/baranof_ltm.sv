@@ -61,11 +61,13 @@ module baranof_ltm #(
   assign scan_out = '0;
 
   // resets
+  logic core_rst_early;
   logic core_rst;
 
   ltm_reset_sync u_core_reset (
     .clk       (clk),
     .rst_n_pin (rst_n),
+    .rst_early (core_rst_early),
     .rst       (core_rst)
   );
 
@@ -181,6 +183,7 @@ module baranof_ltm #(
   ) u_front (
     .clk                (clk),
     .rst                (core_rst),
+    .rst_early          (core_rst_early),
     .cfg                (cfg),
     .pix_in_tdata       (pix_in_tdata),
     .pix_in_tvalid      (pix_in_tvalid),
@@ -217,6 +220,7 @@ module baranof_ltm #(
   ) u_back (
     .clk            (clk),
     .rst            (core_rst),
+    .rst_early      (core_rst_early),
     .cfg            (cfg),
     .cl_valid       (cl_valid),
     .cl_sof         (cl_sof),
@@ -267,6 +271,7 @@ module baranof_ltm #(
   ltm_seam u_seam (
     .clk                     (clk),
     .rst                     (core_rst),
+    .rst_early               (core_rst_early),
     .cfg                     (cfg),
     .ovl_in_tdata            (ovl_in_tdata),
     .ovl_in_tvalid           (ovl_in_tvalid),

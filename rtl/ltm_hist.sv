@@ -7,6 +7,7 @@
 module ltm_hist (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_early,
 
   // overlap pairs
   input  logic [76:0]      ovl_in_tdata,
@@ -102,7 +103,6 @@ module ltm_hist (
       clear_addr <= 8'd0;
       frame_open <= 1'b0;
       end_seen <= 1'b0;
-      ovl_in_tready <= 1'b0;
       status_missing_ovl_last <= 1'b0;
     end else begin
       status_missing_ovl_last <= close_forced;
@@ -111,7 +111,6 @@ module ltm_hist (
           clear_addr <= clear_addr + 8'd1;
           if (clear_addr == 8'd255) begin
             state <= OPEN;
-            ovl_in_tready <= 1'b1;
           end
         end
         OPEN: begin
@@ -119,7 +118,6 @@ module ltm_hist (
             state <= CLOSED;
             frame_open <= 1'b0;
             end_seen <= 1'b0;
-            ovl_in_tready <= 1'b0;
           end else begin
             if (accept) begin
               frame_open <= 1'b1;
@@ -127,16 +125,35 @@ module ltm_hist (
             if (pix_frame_end & frame_open) begin
               end_seen <= 1'b1;
             end
-            ovl_in_tready <= ~accept;
           end
         end
         default: begin
           if (release_port) begin
             state <= OPEN;
-            ovl_in_tready <= 1'b1;
           end
         end
       endcase
+    end
+  end
+
+  // port ready
+  logic ready_next;
+
+  always_comb begin
+    case (state)
+      CLEAR: ready_next = clear_addr == 8'd255;
+      OPEN: ready_next = ~accept & ~close_forced;
+      default: ready_next = release_port;
+    endcase
+  end
+
+  // The early reset clears the ready flop a cycle before rst, so that no pair is taken in a
+  // cycle of rst.
+  always_ff @(posedge clk) begin
+    if (rst_early | rst) begin
+      ovl_in_tready <= 1'b0;
+    end else begin
+      ovl_in_tready <= ready_next;
     end
   end
 

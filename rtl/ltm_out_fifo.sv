@@ -8,6 +8,7 @@ module ltm_out_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             rst_early,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   input  logic             beat_in,
@@ -42,8 +43,10 @@ module ltm_out_fifo #(
   assign bypass = head_free & store_empty & in_valid;
   assign store_write = in_valid & !bypass;
 
+  // The early reset clears the output valid a cycle before the store is flushed, so that
+  // pix_out_tvalid is low in every cycle of rst.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_early | rst) begin
       out_valid <= 1'b0;
     end else if (head_free) begin
       out_valid <= !store_empty | in_valid;

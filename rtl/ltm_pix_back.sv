@@ -8,6 +8,7 @@ module ltm_pix_back #(
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_early,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ltm_pkg::cfg_t       cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -233,6 +234,7 @@ module ltm_pix_back #(
   ) u_out (
     .clk       (clk),
     .rst       (rst),
+    .rst_early (rst_early),
     .in_valid  (stage_valid[STAGES]),
     .in_data   ({stage_eol[STAGES], stage_sof[STAGES], slice_rgb}),
     .beat_in   (beat_in),

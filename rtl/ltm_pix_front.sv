@@ -1,12 +1,14 @@
 // Front of the pixel path: input, lens correction and luma
-// The input register takes each beat with its lane weights, and the table cache hands it
-// the row-blended parameters of its interval. The color lanes then run free for eight more
-// stages, so every beat reaches cl_valid exactly 9 cycles after beat_in.
+// The input register holds each beat with its lane weights, and the table cache hands it
+// the row-blended parameters of its interval. The beat leaves the input register with beat_in
+// and the color lanes then run free for eight more stages, so every beat reaches cl_valid
+// exactly 8 cycles after beat_in, and 9 after the port when it did not wait.
 module ltm_pix_front #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
   input  logic                rst,
+  input  logic                rst_early,
   input  ltm_pkg::cfg_t       cfg,
 
   input  logic [36*LANES-1:0] pix_in_tdata,
@@ -59,6 +61,7 @@ module ltm_pix_front #(
   ) u_input (
     .clk                (clk),
     .rst                (rst),
+    .rst_early          (rst_early),
     .cfg                (cfg),
     .pix_in_tdata       (pix_in_tdata),
     .pix_in_tvalid      (pix_in_tvalid),

@@ -1,14 +1,16 @@
-// Pixel input: frame start rules, beat counting and x weights of the color lanes
-// While a frame start is awaited pix_in_tready is low only for a start of frame, so stray beats
-// are dropped at full rate and a start-of-frame beat waits at the port until frame_go. Inside
-// a frame a start of frame is refused the same way and cuts the frame, and then starts the
-// next one with the same latency as every beat. The counters describe the next beat, and
-// each lane's x weight comes from an accumulator that restarts at every interval.
+// Pixel input: input buffer, frame start rules, beat counting and x weights of the color lanes
+// Inside a frame beats enter a two-entry buffer, the input register with a skid register behind
+// it, and pix_in_tready is a flop that is high while the skid register is empty. Between frames
+// the ready flop samples the port, so a stray beat is taken and dropped in the cycle after it
+// appears and a start of frame stays at the port until frame_go. The counters describe the next
+// beat to enter the input register, and each lane's x weight comes from an accumulator that
+// restarts at every interval.
 module ltm_pix_in #(
   parameter int LANES = 2
 ) (
   input  logic                      clk,
   input  logic                      rst,
+  input  logic                      rst_early,
   /* verilator lint_off UNUSEDSIGNAL */
   input  ltm_pkg::cfg_t             cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -46,21 +48,13 @@ module ltm_pix_in #(
 
   localparam int ACC_W = 30;
 
-  // input state
-  logic running;
-  logic started;
-
-  logic start_beat;
-  logic handshake;
-  logic take;
-  logic early_sof;
-  logic stray_beat;
-  logic frame_last;
-
   // The grid and histogram memories clear for 256 cycles after a core reset, and the port
   // takes nothing until then.
   logic [7:0] clear_count;
   logic       cleared;
+  logic       cleared_next;
+
+  assign cleared_next = cleared | (clear_count == 8'd255);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -68,37 +62,136 @@ module ltm_pix_in #(
       cleared <= 1'b0;
     end else if (~cleared) begin
       clear_count <= clear_count + 8'd1;
-      if (clear_count == 8'd255) begin
-        cleared <= 1'b1;
-      end
+      cleared <= cleared_next;
     end
   end
 
-  // A start of frame must be refused in the cycle it is presented, so pix_in_tvalid and
-  // pix_in_tuser are the only ports in the pix_in_tready cone.
-  assign start_beat = pix_in_tvalid & pix_in_tuser;
-  assign pix_in_tready = ~rst & cleared & (running ? (pix_credit & ~(started & start_beat)) : ~start_beat);
+  // port and frame state
+  logic                ready;
+  logic                port_run;
+  logic                port_start;
+  logic                head_valid;
+  logic                head_user;
+  logic                head_loaded;
+  logic                skid_valid;
+  logic [36*LANES-1:0] skid_pixel;
+  logic                skid_last;
+  logic                skid_user;
+  logic                running;
+  logic                started;
+  logic                first_beat;
 
-  assign handshake = pix_in_tvalid & pix_in_tready;
-  assign take = handshake & running;
-  assign early_sof = running & started & start_beat;
-  assign stray_beat = handshake & ~running;
+  logic handshake;
+  logic take;
+  logic discard;
+  logic port_last;
+  logic port_run_next;
+  logic running_next;
+  logic drain;
+  logic early_sof;
+  logic prime;
+  logic head_free;
+  logic head_fill;
+  logic head_valid_next;
+  logic skid_fill;
+  logic skid_next;
+  logic enter_user;
+  logic load;
+  logic stray_next;
+  logic frame_last;
+  logic stage_tlast;
 
-  assign beat_in = take;
-  assign sof_pending = ~running & start_beat;
+  assign pix_in_tready = ready;
+  assign handshake = pix_in_tvalid & ready;
+
+  // Between frames the port only takes a beat that the ready flop saw without tuser in the
+  // cycle before, and drops it there. Inside a frame every beat taken enters the buffer.
+  assign take = handshake & port_run;
+  assign discard = handshake & ~port_run;
+
+  // The position counters describe the next beat to be loaded, which is the beat at the port
+  // whenever the buffer holds no beat without a position. The port closes behind the last beat
+  // of the frame, so the next start of frame waits at the port.
+  assign port_last = take & frame_last & ~skid_valid & (~head_valid | head_loaded);
+
+  // Decisions on the beat in the input register. The buffer still holds its state in the first
+  // cycle of a core reset, so rst keeps that cycle from passing a beat on.
+  assign drain = ~rst & running & head_valid & head_loaded & pix_credit;
+  assign early_sof = running & started & head_valid & head_user;
+  assign prime = running & ~started & head_valid & ~head_loaded;
+
+  assign head_free = ~head_valid | drain;
+  assign head_fill = head_free & (skid_valid | take);
+  assign head_valid_next = head_fill | (head_valid & ~head_free);
+  assign skid_fill = ~head_free & take;
+  assign skid_next = skid_fill | (skid_valid & ~head_free);
+  assign enter_user = skid_valid ? skid_user : pix_in_tuser;
+
+  // A beat gets its position when it enters the input register inside a frame. The start of
+  // frame taken at the port is the first beat after frame_go, and one that was held in the
+  // input register gets its position in the cycle after frame_go.
+  assign load = prime | (running & head_fill & (first_beat | ~enter_user) & ~(drain & stage_eof));
+
+  assign running_next = frame_go | (running & ~early_sof & ~(drain & stage_eof));
+  assign port_run_next = frame_go | (port_run & ~port_last & ~early_sof);
+
+  // a stray beat is taken only while the buffer is empty, to keep a held start of frame first
+  assign stray_next = ~port_run_next & ~head_valid_next & ~skid_next & pix_in_tvalid & ~pix_in_tuser & ~handshake;
+
+  assign beat_in = drain;
+  assign sof_pending = ~running & (head_valid ? head_user : port_start);
+
+  // The ready flop is cleared by the early reset as well, so that it is already low in the
+  // first cycle of rst.
+  always_ff @(posedge clk) begin
+    if (rst_early | rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= cleared_next & (port_run_next ? ~skid_next : stray_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_run <= 1'b0;
+      port_start <= 1'b0;
+      head_valid <= 1'b0;
+      head_loaded <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      port_run <= port_run_next;
+      port_start <= pix_in_tvalid & pix_in_tuser & ~handshake;
+      head_valid <= head_valid_next;
+      head_loaded <= load | (head_loaded & ~drain);
+      skid_valid <= skid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_fill) begin
+      skid_pixel <= pix_in_tdata;
+      skid_last <= pix_in_tlast;
+      skid_user <= pix_in_tuser;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_fill) begin
+      stage_pixel <= skid_valid ? skid_pixel : pix_in_tdata;
+      stage_tlast <= skid_valid ? skid_last : pix_in_tlast;
+      head_user <= enter_user;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       running <= 1'b0;
       started <= 1'b0;
     end else begin
+      running <= running_next;
       if (frame_go) begin
-        running <= 1'b1;
         started <= 1'b0;
-      end else if (early_sof | (take & frame_last)) begin
-        running <= 1'b0;
-      end
-      if (take) begin
+      end else if (drain) begin
         started <= 1'b1;
       end
     end
@@ -106,7 +199,6 @@ module ltm_pix_in #(
 
   // frame and status events
   logic line_flagged;
-  logic stage_tlast;
   logic length_error;
 
   assign length_error = stage_valid & (stage_tlast ^ stage_eol);
@@ -120,10 +212,10 @@ module ltm_pix_in #(
       status_line_length <= 1'b0;
       line_flagged <= 1'b0;
     end else begin
-      frame_end <= take & frame_last;
+      frame_end <= drain & stage_eof;
       frame_cut <= early_sof;
       status_early_sof <= early_sof;
-      status_missing_sof <= stray_beat;
+      status_missing_sof <= discard;
       status_line_length <= length_error & ~line_flagged;
       if (frame_go | (stage_valid & stage_eol)) begin
         line_flagged <= 1'b0;
@@ -214,7 +306,6 @@ module ltm_pix_in #(
   logic [4:0]  cell_column;
   logic [9:0]  line_in_row;
   logic [3:0]  row;
-  logic        first_beat;
   logic [LANES-1:0][ACC_W-1:0] accum;
 
   logic [3:0]  half_tile;
@@ -232,7 +323,7 @@ module ltm_pix_in #(
   assign frame_last = line_end & row_end & (row == 4'd15);
   assign pair_change = (column == 10'd0) & ((cell_column == 5'd0) | (half_tile == 4'd0) | half_tile[0]);
   assign clamped = (half_tile == 4'd0) | (half_tile == 4'd15);
-  assign move = take | frame_go;
+  assign move = load | frame_go;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -248,7 +339,7 @@ module ltm_pix_in #(
       cell_column <= '0;
       line_in_row <= '0;
       row <= '0;
-    end else if (take) begin
+    end else if (load) begin
       column <= cell_end ? 10'd0 : column + 10'(LANES);
       if (cell_end) begin
         cell_column <= cell_column + 5'd1;
@@ -288,13 +379,11 @@ module ltm_pix_in #(
     assign weight[l] = clamped ? 10'd0 : (rounded[19:10] != 10'd0) ? 10'd1023 : rounded[9:0];
   end
 
-  // input register
-  assign pair_pop = take & pair_change;
+  // positions of the beat in the input register
+  assign pair_pop = load & pair_change;
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      stage_pixel <= pix_in_tdata;
-      stage_tlast <= pix_in_tlast;
+    if (load) begin
       for (int l = 0; l < LANES; l++) begin
         stage_weight[l] <= {3{weight[l]}};
       end
@@ -304,14 +393,9 @@ module ltm_pix_in #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      stage_valid <= 1'b0;
-      stage_cut <= 1'b0;
-    end else begin
-      stage_valid <= take;
-      stage_cut <= early_sof;
-    end
-  end
+  // A beat leaves the input register in the cycle it drains, so the stage-1 valid and the cut
+  // marker are decisions of this cycle rather than registers.
+  assign stage_valid = drain;
+  assign stage_cut = early_sof;
 
 endmodule

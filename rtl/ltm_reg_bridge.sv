@@ -34,6 +34,7 @@ module ltm_reg_bridge (
 
   import ltm_pkg::*;
 
+  logic reg_rst_early;
   logic reg_rst;
   logic ack_sync;
   logic notice_sync;
@@ -46,6 +47,7 @@ module ltm_reg_bridge (
   ltm_reset_sync u_reset (
     .clk       (reg_clk),
     .rst_n_pin (reg_rst_n),
+    .rst_early (reg_rst_early),
     .rst       (reg_rst)
   );
 
@@ -109,9 +111,10 @@ module ltm_reg_bridge (
     end
   end
 
-  // acknowledge and read data
+  // The acknowledge is cleared by the early reset too, so that it is low in every cycle of
+  // reg_rst.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst) begin
+    if (reg_rst_early || reg_rst) begin
       reg_ack <= 1'b0;
     end else if (answer) begin
       reg_ack <= 1'b1;

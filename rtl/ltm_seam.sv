@@ -5,6 +5,7 @@
 module ltm_seam (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_early,
   input  ltm_pkg::cfg_t        cfg,
 
   // overlap pairs
@@ -47,6 +48,7 @@ module ltm_seam (
   ltm_hist u_hist (
     .clk                     (clk),
     .rst                     (rst),
+    .rst_early               (rst_early),
     .ovl_in_tdata            (ovl_in_tdata),
     .ovl_in_tvalid           (ovl_in_tvalid),
     .ovl_in_tready           (ovl_in_tready),

@@ -32,6 +32,8 @@ port                  dir    width             use
 ====================  =====  ================  ====================================================
 ``cfg``               in     ``cfg_t``         ``cell_w``, ``row_h``, ``recip_cell_w``,
                                                ``recip_row_h``
+``rst_early``         in     1                 core reset one cycle ahead of ``rst``, clears the
+                                               output valid only
 ``cl_valid``          in     1                 a beat from the color lanes
 ``cl_sof``            in     1                 first beat of a frame, becomes ``pix_out_tuser``
 ``cl_eol``            in     1                 last beat of a line, becomes ``pix_out_tlast``
@@ -234,24 +236,25 @@ test                conditions and checks
 ``cut``             every frame first cut at a random beat, then run whole; random
                     ``tready`` with holds
 ``reset``           a core reset at a random cycle of one frame in three, released in the cycle
-                    of the next ``fill_start``; outputs low in reset, no beat of the old frame
-                    after it
+                    of the next ``fill_start``, with ``rst`` one cycle behind ``rst_early``;
+                    ``pix_out_tvalid`` low in every cycle of ``rst``, other outputs low in
+                    reset, no beat of the old frame after it
 ==================  ==========================================================================
 
 ``tb/unit/back/run.sh`` lints the RTL, builds the testbench and runs every
 test for 1, 2 and 3 lanes, and then runs each check once with a deliberate
 fault and requires it to fail with its own message. The table gives the
 beats compared, all without an error, in the run with Verilator 5.046 and
-seed 1. The same testbench also ran in the four-state simulator with seed 1.
-It passed every test for 1, 2 and 3 lanes, with other cut points, and caught
-every fault below.
+seed 1. It also builds a copy of the output FIFO whose valid is cleared by
+``rst`` alone, and that copy must fail the reset check, which it did. The
+four-state simulator was not run for these results.
 
 =====  ===========  ===========  ================  ===========  ===========
 lanes  ``smooth``   ``gaps``     ``backpressure``  ``cut``      ``reset``
 =====  ===========  ===========  ================  ===========  ===========
-1      102,400      102,400      102,400           131,026      226,944
-2      51,200       51,200       51,200            81,102       115,177
-3      51,200       51,200       51,200            74,235       114,732
+1      102,400      102,400      102,400           131,026      226,948
+2      51,200       51,200       51,200            81,102       112,566
+3      51,200       51,200       51,200            74,235       114,737
 =====  ===========  ===========  ================  ===========  ===========
 
 ===============  ===================================================  ===============================

@@ -105,7 +105,11 @@ in the same cycle, the withdrawal wins.
 ~~~~~~~~~~~~~~~~~
 
 ``reg_rst_n`` resets ``reg_ack``, ``notice_ack`` and the bridge's record that
-the open inner request belongs to the master (``pending``). The inner
+the open inner request belongs to the master (``pending``). The bridge's
+reset synchronizer gives two levels, ``reg_rst_early`` from its second flop
+and ``reg_rst`` one cycle later. The ``reg_ack`` flop is cleared by either,
+so ``reg_ack`` is low in every cycle in which ``reg_rst`` is high, the first
+one included, and the rest of the bridge runs on ``reg_rst``. The inner
 request itself runs on to its end. The bridge starts nothing while its reset
 is high, and answers nothing that is not pending, so an access passed on
 before the reset is carried out and not acknowledged. A master that is
@@ -248,22 +252,25 @@ run                            checks      acknowledge  twice  withdrawn  wrong 
 ``reg_file``                   564                                        23 of 23
 ``frame_ctrl``                 102,045                                    28 of 28
 ``raw_pipe``                   140,073                                    9 of 9
-``reg_port_p0``                11,249,052  5 to 9       81     72         31 of 31
-``reg_port_p97``               11,244,833  5 to 9       82     67
-``reg_port_p333``              11,232,819  5 to 9       74     64
-``reg_port_p517``              11,263,752  5 to 9       83     71
-``reg_port_slow_core``         2,433,580   12 to 16     15     143
-``reg_port_jitter_p0``         12,518,050  5 to 12      87     109
-``reg_port_jitter_p211``       12,509,957  5 to 14      90     106
-``reg_port_jitter_p613``       12,527,344  5 to 13      94     101
-``reg_port_jitter_slow_core``  2,116,517   38 to 51     23     43
+``reg_port_p0``                11,286,435  5 to 9       86     60         32 of 32
+``reg_port_p97``               11,301,040  5 to 9       83     70
+``reg_port_p333``              11,306,257  5 to 9       88     65
+``reg_port_p517``              11,281,048  5 to 9       83     62
+``reg_port_slow_core``         2,488,830   12 to 17     54     159
+``reg_port_jitter_p0``         12,656,350  5 to 14      118    105
+``reg_port_jitter_p211``       12,560,321  5 to 13      103    96
+``reg_port_jitter_p613``       12,586,933  5 to 14      103    99
+``reg_port_jitter_slow_core``  2,254,623   35 to 51     35     65
 =============================  ==========  ===========  =====  =========  ============
 
-Every run passed with no error. The same testbenches also passed in the
-four-state simulator, where ``tb_reg_port`` checks that no output of the
-port and no handshake register is unknown after the power-up reset, and
-``tb_raw_pipe`` that the pass-through's outputs are known from the fourth
-cycle.
+Every run passed with no error. ``tb_reg_port`` also checks in every
+``reg_clk`` cycle that ``reg_ack`` is low while the bridge's ``reg_rst`` is
+high. ``run.sh`` builds a copy of the bridge whose acknowledge is cleared by
+``reg_rst`` alone, and that copy must fail this check, which it did in the
+run above. In the four-state simulator ``tb_reg_port`` also checks that no
+output of the port and no handshake register is unknown after the power-up
+reset, and ``tb_raw_pipe`` that the pass-through's outputs are known from
+the fourth cycle. Those runs were not made for the results above.
 
 We also made the RTL wrong on purpose in a copy and ran ``tb_reg_port``
 against it. It caught a bridge whose ``reg_rst_n`` also clears

@@ -7,15 +7,20 @@ and B with the interpolated gain and offset of its lens, and computes the
 luma of the corrected pixel. The arithmetic is that of the Baranof-LTM
 specification (sections Lens correction and Luma). We blend the table in y
 once per column, when the column enters a cache shared by the lanes, so the
-lanes only interpolate in x. No stage stalls. Every beat reaches
-``cl_valid`` exactly 9 cycles after the cycle in which ``beat_in`` marks it.
+lanes only interpolate in x. Beats enter through a two-entry buffer whose
+first entry is the input register, and no stage after it stalls. Every beat
+reaches ``cl_valid`` exactly 8 cycles after the cycle in which ``beat_in``
+marks it leaving the input register. A beat that does not wait in the buffer
+reaches ``cl_valid`` 9 cycles after the port takes it. Without backpressure
+no beat waits, the start of frame included, because a start of frame waits
+at the port rather than inside.
 
 =====================  ====================================================================
 module                 work
 =====================  ====================================================================
 ``ltm_pix_front``      stage valids and frame flags, shared left columns, fill handshake
-``ltm_pix_in``         frame start rules, ``pix_in_tready``, beat counters, x weights,
-                       input register
+``ltm_pix_in``         input buffer, ``pix_in_tready``, frame start rules, beat counters,
+                       x weights
 ``ltm_table_cache``    walker, table reads, y blend, interval queue, the beat's interval
 ``ltm_color_lane``     one per lane: x interpolation, gain and offset, rounding, saturation
 ``ltm_param_lerp``     the three-stage interpolation of six parameters, used by the cache
@@ -34,15 +39,19 @@ port                    dir    width             use
 ``pix_in_tdata``        in     36 x ``LANES``    R in [11:0], G in [23:12], B in [35:24] of each
                                                  lane
 ``pix_in_tvalid``       in     1
-``pix_in_tready``       out    1                 see Frame start and input rules
+``rst_early``           in     1                 core reset one cycle ahead of ``rst``, clears
+                                                 the ready flop only
+``pix_in_tready``       out    1                 register, see Input buffer
 ``pix_in_tlast``        in     1                 checked only
 ``pix_in_tuser``        in     1                 start of frame
 ``pix_credit``          in     1                 register: a beat may be taken in this cycle
-``beat_in``             out    1                 a beat of the frame is taken
+``beat_in``             out    1                 a beat of the frame leaves the input register
 ``frame_go``            in     1                 pulse: the frame may start
-``sof_pending``         out    1                 a start-of-frame beat waits at the port
-``frame_end``           out    1                 pulse, the cycle after the frame's last beat
+``sof_pending``         out    1                 from registers: a start-of-frame beat waits at
+                                                 the port or in the input register
+``frame_end``           out    1                 pulse, the cycle after ``beat_in`` of the last beat
 ``frame_cut``           out    1                 pulse, the cycle after an early start of frame
+                                                 reaches the input register
 ``status_line_length``  out    1                 pulse, at most one a line
 ``status_early_sof``    out    1                 pulse, with ``frame_cut``
 ``status_missing_sof``  out    1                 pulse for each beat dropped before a frame start
@@ -61,9 +70,38 @@ port                    dir    width             use
 ``cl_luma``             out    12 x ``LANES``    luma of lane ``l`` in [12l+11:12l]
 ======================  =====  ================  ================================================
 
-Every output except ``pix_in_tready``, ``beat_in`` and ``sof_pending``
-depends on registers only. The three flags of ``cl_*`` are forced low when
+``pix_in_tready`` is a flop with no logic after it, and every other output
+depends on registers only (``beat_in`` through ``pix_credit``, itself a
+register of the back). No port input reaches ``pix_in_tready`` or
+``sof_pending`` in the same cycle. The three flags of ``cl_*`` are forced low when
 ``cl_valid`` is low.
+
+Input buffer
+------------
+
+Inside a frame the port feeds two registers: the input register, which is
+stage 1 of the color lanes, and a skid register behind it.
+``pix_in_tready`` is then a flop that is high while the skid register is
+empty, so a beat offered while it is high is always taken. A taken beat goes
+straight to the input register when that is empty or its beat leaves in the
+same cycle, and to the skid register otherwise. The skid register moves up
+as soon as the input register is free.
+
+The flop is loaded from the buffer state and the port of the cycle before,
+so ``pix_in_tvalid`` and ``pix_in_tuser`` never reach ``pix_in_tready`` in
+the same cycle. This matters because the port budgets (270 ps of input and
+of output delay in a 680 ps cycle) leave no time for a path from an input
+to ``pix_in_tready``. Between frames the same flop samples the port, as
+described under Frame start and input rules.
+
+``rst_early`` is the core reset one cycle before ``rst``, from the same
+synchronizer. It clears the ready flop, so ``pix_in_tready`` is low in every
+cycle in which ``rst`` is high, the first one included. A beat taken in the
+cycle before, while ``rst_early`` is high and ``rst`` still low, enters the
+buffer and is dropped with the rest of the reset. The port then stays closed
+through the clear, the 256 cycles after a core reset in which the grid and
+histogram memories are cleared. The unit counts them itself, and the frame
+controller, which waits for the clear, cannot start a frame before.
 
 Frame start and input rules
 ---------------------------
@@ -71,47 +109,86 @@ Frame start and input rules
 The input is either awaiting a frame start or running a frame. Reset puts it
 in the first state, and ``frame_go`` moves it to the second.
 
-=====================  ===========================  ==========================================
-state                  ``pix_in_tready``            a beat that is taken
-=====================  ===========================  ==========================================
-awaiting a frame       ``~start``                   is dropped, ``status_missing_sof`` pulses
-running, first beat    ``pix_credit``               starts the frame at x = 0, y = 0
-running, later beats   ``pix_credit & ~start``      is the next beat of the frame
-reset and clear        0
-=====================  ===========================  ==========================================
+==========================  ===============================  ============================================
+state                       ``pix_in_tready``                a beat that is taken
+==========================  ===============================  ============================================
+awaiting a frame start      1 for one cycle after a beat     is dropped at the port,
+                            without ``pix_in_tuser`` was     ``status_missing_sof`` pulses in the next
+                            seen, while the buffer is empty  cycle
+running                     the skid register is empty       enters the buffer as the next beat
+running, last beat taken    0                                none
+==========================  ===============================  ============================================
 
-Here ``start`` is ``pix_in_tvalid & pix_in_tuser``. The clear is the 256
-cycles after a core reset in which the grid and histogram memories are
-cleared, and the port takes nothing during it. The unit counts them itself, and the frame
-controller, which waits for the clear, cannot start a frame before.
+While a frame start is awaited, the ready flop is loaded with
+``pix_in_tvalid`` and not ``pix_in_tuser`` of the cycle before, and a
+second register keeps ``pix_in_tvalid`` and ``pix_in_tuser``. AXI4-Stream
+keeps a beat on offer until it is taken, so the beat seen is still there
+when the port opens for it. A stray beat is therefore taken and dropped in
+the cycle after it appears, the port closes again for a cycle to look at the
+next beat, and stray beats are dropped at half rate. A beat with
+``pix_in_tuser`` is never taken while a frame start is awaited. It stays at
+the port with ``pix_in_tready`` low, and ``sof_pending`` rises in the cycle
+after it appears. The start of frame waits there until the frame controller
+has loaded the configuration, swapped the tables and filled the caches.
 
-A start-of-frame beat is therefore never taken while a frame start is
-awaited. It waits at the port with ``sof_pending`` high until the frame
-controller has loaded the configuration, swapped the tables and filled the
-caches, and it is taken after ``frame_go`` as soon as ``pix_credit`` allows.
-Inside a frame, a beat with ``pix_in_tuser`` is refused in the same way. In
-the cycle it is first presented the input returns to awaiting a frame start,
-and ``frame_cut`` and ``status_early_sof`` pulse in the next cycle. The beat
-stays at the port and starts the next frame, so it sees the same latency as
-every other beat, and the frame-timing sideband stays aligned.
-``pix_in_tvalid`` and ``pix_in_tuser`` are the only ports in the cone of
-``pix_in_tready``, because a start of frame has to be refused in the cycle
-it appears. The rest of the cone is registers (``rst``, the state,
-``pix_credit`` and the end of the clear), two gates deep.
+``frame_go`` loads the ready flop as for a running frame, so the start of
+frame is taken in the next cycle. It enters the input register with x = 0
+and y = 0 and leaves with ``pix_credit`` like every later beat. As an
+example, with ``frame_go`` in cycle F, ``pix_credit`` at 1 and beats offered
+back to back:
+
+=====  ===========================================  =================  ===========  ===============
+cycle  input register                               ``pix_in_tready``  ``beat_in``  ``sof_pending``
+=====  ===========================================  =================  ===========  ===============
+F      empty, start of frame at the port            0                  0            1
+F+1    start of frame taken into it                 1                  0            0
+F+2    start of frame leaves, beat 1 taken into it  1                  1            0
+F+3    beat 1 leaves, beat 2 taken into it          1                  1            0
+=====  ===========================================  =================  ===========  ===============
+
+Without backpressure every beat of the frame, the start of frame included,
+is 9 cycles from the port to ``cl_valid``. In a frame, a beat leaves the
+input register in any cycle in which ``pix_credit`` is 1, and ``beat_in``
+marks that cycle. When ``pix_credit`` is 0, the input register keeps its
+beat, the next beat offered goes to the skid register and ``pix_in_tready``
+is low from the following cycle until the skid register has moved up.
+
+The position counters describe the next beat to enter the input register,
+which is also the beat at the port whenever the skid register is empty. The
+port can therefore see the last beat of line 16 x ``row_h`` - 1 as it takes
+it, and ``pix_in_tready`` stays low behind it. The next start of frame then
+waits at the port like the first one. Once that last beat has left the
+input register, ``frame_end`` pulses and stray beats are dropped again.
+
+Inside a frame, a beat with ``pix_in_tuser`` is taken at the port like any
+other, because ``pix_in_tready`` cannot depend on it. When it reaches the
+input register it is held there and never passed on. In that cycle the
+input returns to awaiting a frame start, and ``frame_cut`` and
+``status_early_sof`` pulse in the next cycle, as ``sof_pending`` rises. At
+most one more beat, already taken into the skid register, waits behind it,
+and ``pix_in_tready`` stays low until ``frame_go``. The start of frame then
+gets its position in the cycle after ``frame_go`` and leaves, and the beat
+behind it follows as beat 1. These two beats are the only ones that wait
+inside the unit for a frame start, so their latency from the port is longer
+by the time they wait for the gate. Every later beat of that frame has the
+usual 9 cycles.
 
 Lines are counted, never taken from ``pix_in_tlast``. A frame has
 16 x ``row_h`` lines of 32 x ``cell_w`` / ``LANES`` beats. The input
 register compares ``pix_in_tlast`` with the count on every beat of the
-frame, and the first mismatch of a line pulses ``status_line_length``. A
-short line (``tlast`` early) and a long one (``tlast`` late) both count on,
-so the coordinates of the rest of the frame never move. The last beat of
-line 16 x ``row_h`` - 1 ends the frame. ``frame_end`` pulses in the next
-cycle, and from that cycle on a frame start is awaited again.
+frame as it leaves, and the first mismatch of a line pulses
+``status_line_length``. A short line (``tlast`` early) and a long one
+(``tlast`` late) both count on, so the coordinates of the rest of the frame
+never move. The last beat of
+line 16 x ``row_h`` - 1 ends the frame as it leaves the input register.
+``frame_end`` pulses in the next cycle, and from that cycle on a frame start
+is awaited again.
 
 Coordinates and x weights
 -------------------------
 
-Registers hold the position of the next beat: the column inside its cell
+Registers hold the position of the next beat to get one in the input
+register: the column inside its cell
 (0 to ``cell_w`` - ``LANES``, in steps of ``LANES``), the cell column (0 to
 31), the line inside its row and the row. The tile and lens follow from the
 cell column alone, because the seam column is a whole number of cells and a
@@ -222,7 +299,7 @@ Color lanes
 stage  work
 =====  ==========================================================================
 1      input register: pixels, three copies of each lane's ``fx``, frame flags;
-       the interval entry (shared by the lanes)
+       the interval entry (shared by the lanes), held until ``beat_in``
 2      difference x ``fx[9:5]`` and difference x ``fx[4:0]`` + 512, six parameters
 3      join, register bits [27:10] and the tie flag
 4      left column + rounded product, six parameters
@@ -237,7 +314,8 @@ stage  work
 Every rounding in the unit adds half an LSB early and detects a tie by zero
 low bits after the add. It then clears the lowest bit of the quotient, which
 gives ``rne`` exactly for positive and negative values. Each register of
-stage ``n`` is enabled by the valid bit of stage ``n`` - 1, so the operands
+stage ``n`` is enabled by the valid bit of stage ``n`` - 1 (for stage 2,
+``beat_in``), so the operands
 of every multiplier and wide adder hold still in empty stages. The copies of
 ``fx`` each drive one channel's gain and offset, to keep their fan-out low.
 
@@ -245,10 +323,10 @@ Beat stream
 -----------
 
 ``cl_sof``, ``cl_eol`` and ``cl_eof`` come from the beat counters and travel
-with the beat. ``cl_cut`` enters the stage-1 register in the cycle an early
-start of frame is refused, with no valid beat, and leaves 9 cycles later,
-after the last beat of the cut frame. Beats that precede the cut keep their
-fixed latency.
+with the beat. ``cl_cut`` leaves stage 1 in the cycle an early start of
+frame is held in the input register, with no valid beat, and reaches the
+output 8 cycles later, after the last beat of the cut frame. Beats that
+precede the cut keep their fixed latency.
 
 Verification
 ------------
@@ -257,10 +335,17 @@ The unit testbench (``tb/unit/front``) drives the front with AXI4-Stream
 beats, a stand-in for the frame controller and a two-set table store that
 answers one cycle after ``tab_rd_en``. It compares every ``cl_*`` beat, and
 the latency of each, with the reference model's ``ltm_front_pixel``, and
-checks the input rules with its own model of them. The new table set comes
-with every frame after the first, with gains and offsets drawn near unity,
-over a wider range, or over the whole 16 bits. The first frame runs with
-``tab_valid`` = 0.
+checks the input rules with its own model of the buffer and the rules. That
+model predicts ``pix_in_tready`` from the cycle before alone and compares it
+in every cycle, so a ready that answers the beat on offer fails, and it
+checks ``sof_pending`` in every cycle. The testbench drives ``rst_early``
+and derives ``rst`` from it one cycle later, as the synchronizer does, and
+``pix_in_tready`` must be low in every cycle in which ``rst`` is high. At
+full rate every beat must reach ``cl_valid`` exactly 9 cycles after the port
+took it, except a start of frame held after a cut and the beat behind it.
+The new table set comes with every frame after the first, with gains and
+offsets drawn near unity, over a wider range, or over the whole 16 bits. The
+first frame runs with ``tab_valid`` = 0.
 
 =================  ================================================================================
 run                content
@@ -272,18 +357,23 @@ run                content
 ``tall``           ``row_h`` 5 and 6
 ``rules``          dropped beats before a frame start, early starts of frame anywhere in a frame,
                    a short and a long line, extra beats after a frame's end
-reset              core resets of 4 cycles every 7,001 or 9,000 cycles, in and between frames
+reset              core resets of 4 cycles every 7,001 or 9,000 cycles, in and between frames. A
+                   start of frame lost in the buffer, or a frame reset between the gate and
+                   ``frame_go``, leaves one frame fewer, and the totals allow for it
 ``LANES`` 1 and 3  random, rules and (3 lanes) the ``SEAM`` sweep at ``cell_w`` = 12
 =================  ================================================================================
 
 ``tb/unit/front/run.sh`` lints the unit, builds the testbench with
 Verilator into ``build/front`` and runs each of these. It then runs the
 testbench once for each check with that check's expectation deliberately
-wrong (the data, flags, latency, table set of the first line, dropped
-beats, cuts, line lengths, frame ends and their timing, ``beat_in``,
-``pix_in_tready`` in both states, in reset and during the clear, and the
-read window) and requires that check to fail. It also builds the unit with a one-entry cache
-and requires the queue assertion to fire. Every run passed, and every broken
-expectation failed on its own check. The rules run and a reset run were also
-run in a four-state simulator, with ``pix_in_tuser`` unknown until the first
-beat, and passed with every compared output known.
+wrong (the data, flags, latency after ``beat_in`` and from the port, table
+set of the first line, dropped beats, cuts, line lengths, frame ends and
+their timing, ``beat_in``, ``pix_in_tready`` in both states, in reset and
+during the clear, and the read window) and requires that check to fail. It
+also builds the unit with a one-entry cache and requires the queue assertion
+to fire, with a ``pix_in_tready`` that takes a stray beat in the cycle it is
+offered and requires the ready check to fail, and with the ready flop
+cleared by ``rst`` alone and requires the reset check to fail. In the last
+``run.sh`` run every run passed, and every broken expectation and each of
+the three altered builds failed on its own check. The unit was not run in
+the four-state simulator for these results.

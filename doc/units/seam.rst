@@ -25,6 +25,8 @@ port                             dir    meaning
 ===============================  =====  ======================================================
 ``ovl_in_tdata[76:0]``           in     seam tile [76:72], lens B RGB [71:36], lens A RGB [35:0]
 ``ovl_in_tvalid``                in     AXI4-Stream valid
+``rst_early``                    in     core reset one cycle ahead of ``rst``, clears the
+                                        ready flop only
 ``ovl_in_tready``                out    a register output, see below
 ``ovl_in_tlast``                 in     last pair of an overlap frame
 ``pix_frame_end``                in     pulse at the end of every pixel frame
@@ -298,6 +300,12 @@ select to their reset state and starts the 256-cycle clear of all six
 histogram macros. A solve in progress is abandoned. ``ovl_in_tready`` is low
 from reset until the clear has finished, 256 cycles after ``rst`` falls.
 
+The ``ovl_in_tready`` flop is cleared by ``rst_early``, which the core's
+reset synchronizer raises one cycle before ``rst``, as well as by ``rst``.
+The port is therefore already closed in the first cycle of ``rst``, and no
+pair is taken in any cycle of the reset. A pair taken in the cycle before,
+while only ``rst_early`` is high, is lost with the histogram.
+
 Timing
 ------
 
@@ -356,16 +364,20 @@ case                checks
                     ``table_swap``, then solves (DR-5), both sets compared
 ``missing_last``    two pixel frame ends without ``tlast``: one status pulse,
                     the frame is solved, the next frame opens
+``reset_mid``       a core reset that begins with the port open, a pair offered
+                    from its first cycle: ``ovl_in_tready`` low in every cycle
+                    of ``rst``, the clear of 256 cycles, then histogram words
 model checks        DR-8 at the model level (flare, full count at 4095, a slow
                     ramp), DR-9 fits with and without a ridge, an exact line
 ==================  ==========================================================
 
 The cases run with ``tb/unit/seam/run.sh`` in Verilator, with assertions
-on. Its last run passed all 78 steps: the model checks and the seven cases,
-then each of the 15 model checks and 55 testbench checks once with a wrong
-expectation (each of those runs failed, as it must). Nothing was skipped.
-The cases also pass in the four-state simulator, run by hand, where
-the wrong-expectation runs were only tried for ``flat_mean_b``.
+on. Its last run passed all 84 steps: the model checks and the eight cases,
+then each of the 15 model checks and 59 testbench checks once with a wrong
+expectation (each of those runs failed, as it must). It also builds a copy
+of the histogram whose ready flop is cleared by ``rst`` alone, and that
+copy failed ``reset_mid_ready_low`` as it must. Nothing was skipped. The
+four-state simulator was not run for this result.
 
 Known limits
 ------------

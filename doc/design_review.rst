@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. A second round of cases followed once the specification stood. Each
+row gives the failing case, its severity, what changed, and the test or run
+that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A 16-cycle core reset during raw traffic would drop the three beats in
+       flight, about 16 that arrive during the reset, and as many credits
+       coming back, so the ISP's credit pool shrinks for good.
+     - high
+     - The pass-through has no reset. It is a three-cycle delay line that
+       never refuses a beat.
+     - ``core_reset``
+   * - DR-2
+     - A flat grey 8K frame puts 57,600 pixels in one bin of each cell. The
+       unnormalized [1 2 1] blur grows a count by up to 32 times (1,843,200)
+       and a sum to 7.55e9, which wraps a 16-bit count and a 28-bit sum.
+       Dividing by 4 at each pass instead rounds a one-pixel count to 0.
+     - high
+     - Each cell holds a 33-bit sum and a 21-bit count from the splat on, the
+       blur pads with zeros at every edge, and the only division is the
+       normalization.
+     - model check at the design point (flat frames at luma 2048 and 4095),
+       and the grid processor's unit test with preloaded worst-case cells
+   * - DR-3
+     - 3,000 of 3,840 lines arrive and then a beat with ``tuser``. The
+       free-running pipeline would take it with stale caches, the flush
+       would add the new frame onto the old grid, and the grid processor
+       would blur a grid still filling.
+     - medium
+     - An early start of frame is held at the input with ``pix_in_tready``
+       low while the cut frame is ended and its statistics discarded.
+     - ``stream_errors``
+   * - DR-4
+     - Software changes width, cell size and reciprocal in three writes. A
+       frame start between them loads a width with the old reciprocal and
+       the grid address runs into the next cell row.
+     - medium
+     - Writes go to staging registers, which are loaded at a frame start
+       gate only after the update bit is set. The load clears the bit.
+     - ``config``
+   * - DR-5
+     - The encoder holds ``pix_out_tready`` low, so the next frame start
+       waits while the overlap stream finishes another frame. The solver
+       would write set k+1 over the complete set k, which could then swap in
+       half written.
+     - medium
+     - While a complete set waits for its swap, the solver does not start
+       and ``ovl_in_tready`` stays low after the next ``ovl_in_tlast``.
+     - ``output_hold``
+   * - DR-6
+     - A pixel halfway between tile rows and cell rows needs a vertical
+       blend. A y stage on both paths takes the latency to 21 cycles, and a
+       line that follows back to back has no time to reload its columns.
+     - high
+     - The vertical blend is done once per column as it enters the table or
+       gain cache. The next line's first columns are loaded during the
+       current line into a second register set that takes over at the line
+       change, and the latency stays at 17.
+     - ``geometry``
+   * - DR-7
+     - The caches for line 0 would be loaded from the front table before the
+       start of frame swaps the buffers, so a frame would start with the old
+       set and go on with the new one.
+     - high
+     - The frame start gate swaps the tables first, then loads the first
+       line's caches, and only then accepts the start-of-frame beat.
+     - ``geometry``
+   * - DR-8
+     - A seam tile gets 230,400 pairs a frame. In a flat sky all of a
+       channel's pairs fall in one bin, whose 13-bit count would saturate
+       after 9 of the tile's 240 lines.
+     - medium
+     - The bin holds an 18-bit count, an exponent and two sums that are
+       halved together when one would overflow, with later pairs scaled by
+       the exponent, so every pair keeps equal weight.
+     - ``collisions``, and the seam unit's test of a flat tile at the full
+       pair rate
+   * - DR-9
+     - A night tile has every lens A value below 256, so only bin 0 holds
+       pairs. The normal equations' determinant is then exactly zero.
+     - medium
+     - The fit carries a ridge term toward unit gain, and an empty tile gets
+       unity.
+     - ``seam_edges``
+   * - DR-10
+     - The macros' M4 power stripes lie inside their obstructed bodies, so
+       via stacks in the halo would land on nothing and all 18 macros would
+       be unpowered.
+     - high
+     - Stacks land on the stripes over the macro bodies from straps above
+       them, and M9 straps of both rails cross every macro.
+     - sign-off grid and macro checks, and the flow's supply check in CI
+   * - DR-11
+     - The gains channel would hold the output FIFO, 256 capture flops, about
+       1,400 hold buffers and two stages of products, about 68% of its rows
+       before repair.
+     - medium
+     - The channel is 30 um wide and holds only interface and output
+       registers with their hold buffers. The FIFO and slice arithmetic
+       stand above the row.
+     - placement density map of the channel, recorded in runs/
+   * - DR-12
+     - Held at 1 in shift, ``scan_en`` would be timed only in ``func``, with
+       388 ps from a west pin to about 15,000 scan flops.
+     - medium
+     - ``scan_en`` is held at 0 by case analysis in ``func`` and timed in
+       ``shift``, where it has 2.85 ns and its own buffer tree.
+     - sign-off timing in ``shift``
+   * - DR-13
+     - The macros need 55 ps of hold with the derate on about 2,100 inputs,
+       and a separate macro tree would spread their clocks by up to 165 ps,
+       costing about 17,000 hold buffers.
+     - medium
+     - Macro clock pins are taken off the tree and hung afterwards on an
+       early leaf of their channel's register tree, about 40 ps ahead.
+     - post-CTS hold report at FF and the hold buffer count, recorded in
+       runs/
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-14
+     - A frame dark around a cell leaves bins 2 to 7 of that cell empty after
+       the blur. Normalizing them is 0/0, so a lamp in the next frame would
+       turn black or saturate, and the RTL and the model could differ.
+     - medium
+     - An empty blurred cell takes its bin's centre luma as its normalized
+       value and goes through the tone curve as usual.
+     - ``dark_cells``
+   * - DR-15
+     - After a core reset in mid-frame the next beat belongs to the old
+       frame and has no ``tuser``. Waiting for a start of frame would hang
+       the stream, and taking it as pixel (0, 0) would pass a frame without
+       a start.
+     - medium
+     - While a frame start is awaited, beats without ``tuser`` are accepted
+       and discarded, and set ``MISSING_SOF``.
+     - ``core_reset``, ``stream_errors``
+   * - DR-16
+     - Halving a full bin's count and sums while later pairs enter at full
+       weight lets the last rows decide the mean: with lens B at 2000 for
+       222,208 pairs and at 2200 for 8,192, the stored mean reads about 2150
+       against a true 2007.
+     - medium
+     - As DR-8: sums are halved with an exponent that scales later pairs.
+     - the seam unit's flare test
+   * - DR-17
+     - The frame start gate opened when the grid processor and solver
+       finished, before the start-of-frame beat arrived, so a configuration
+       written in the blanking missed the next frame, and after a core reset
+       the gate opened before software could program anything.
+     - medium
+     - The gate opens only with the start-of-frame beat waiting at the input,
+       and after a core reset only once the configuration has been loaded.
+     - ``config``
+   * - DR-18
+     - The scan link from ``reg_clk`` flops through the lockup latch to
+       ``clk`` flops was untimed, and the clocks' phase in shift was left
+       open. With ``clk`` 2.5 ns after ``reg_clk`` the latch opens as ``clk``
+       rises and the chain can lose a bit.
+     - medium
+     - In ``shift`` both clocks are defined on one phase with a skew limit at
+       the ports, the crossing exceptions apply to ``func`` only, and setup
+       and hold are checked through the lockup latch.
+     - sign-off timing in ``shift``, and the scan shift simulation
