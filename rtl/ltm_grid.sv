@@ -1,10 +1,10 @@
 // Bilateral grid: splat of the frame into eight grid macros, then blur,
 // normalization and tone curve into the gains of the next frame.
 // During a frame every cell crossing flushes the lanes' sums with one
-// read-modify-write per macro. At the frame end the processor gathers each grid
-// word's [1 2 1] neighbourhood in x and y from twelve reads, blurs in luma while
-// it feeds the sixteen cells one by one to the divider and the tone curve, and
-// then clears the grid. Gains are written to their own two macros.
+// read-modify-write per macro. At the frame end the processor gathers each
+// cell's [1 2 1] neighbourhood in x and y from nine reads, one cell half a read,
+// blurs in luma while it feeds the cell's eight bins to the divider and the
+// tone curve, and then clears the grid. Gains are written to their own two macros.
 module ltm_grid #(
   parameter int LANES = 2
 ) (
@@ -39,8 +39,13 @@ module ltm_grid #(
     FRAME,
     DRAIN,
     GATHER,
+    TAIL,
     FINISH
   } state_t;
+
+  localparam logic [1:0] KIND_CENTRE = 2'd0;
+  localparam logic [1:0] KIND_LEFT = 2'd1;
+  localparam logic [1:0] KIND_RIGHT = 2'd2;
 
   // splat
   logic        frame_begin;
@@ -83,7 +88,9 @@ module ltm_grid #(
   logic [8:0] clear_count;
   logic [2:0] drain_count;
   logic [7:0] out_index;
-  logic [3:0] phase;
+  logic       out_half;
+  logic [1:0] slot_dr;
+  logic [1:0] slot_kind;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -95,7 +102,9 @@ module ltm_grid #(
       clear_count <= '0;
       drain_count <= '0;
       out_index <= '0;
-      phase <= '0;
+      out_half <= 1'b0;
+      slot_dr <= '0;
+      slot_kind <= '0;
     end else begin
       case (state)
         CLEAR: begin
@@ -141,19 +150,38 @@ module ltm_grid #(
             end else begin
               state <= GATHER;
               out_index <= '0;
-              phase <= '0;
+              out_half <= 1'b0;
+              slot_dr <= '0;
+              slot_kind <= '0;
             end
           end
         end
         GATHER: begin
-          phase <= phase + 4'd1;
-          if (phase == 4'd15) begin
-            out_index <= out_index + 8'd1;
-            if (out_index == 8'd255) begin
-              state <= CLEAR;
-              clear_count <= '0;
-              publish <= 1'b1;
+          if (slot_kind == KIND_RIGHT) begin
+            slot_kind <= KIND_CENTRE;
+            if (slot_dr == 2'd2) begin
+              slot_dr <= '0;
+              out_half <= !out_half;
+              if (out_half) begin
+                out_index <= out_index + 8'd1;
+                if (out_index == 8'd255) begin
+                  state <= TAIL;
+                  drain_count <= '0;
+                end
+              end
+            end else begin
+              slot_dr <= slot_dr + 2'd1;
             end
+          end else begin
+            slot_kind <= slot_kind + 2'd1;
+          end
+        end
+        TAIL: begin
+          drain_count <= drain_count + 3'd1;
+          if (drain_count == 3'd3) begin
+            state <= CLEAR;
+            clear_count <= '0;
+            publish <= 1'b1;
           end
         end
         default: begin
@@ -174,39 +202,38 @@ module ltm_grid #(
     end
   end
 
-  // gather slot, three rows of four reads: the output word twice, its left and right words
+  // gather slot, three rows of three reads: the cell and its left and right neighbours
   logic       slot_active;
   logic       slot_read;
-  logic [1:0] slot_dr;
-  logic [1:0] slot_kind;
+  logic       slot_high;
+  logic [1:0] slot_shift;
   logic [3:0] slot_row;
   logic [3:0] slot_word;
   logic [3:0] out_row;
   logic [3:0] out_word;
 
-  localparam logic [1:0] KIND_DOUBLE = 2'd0;
-  localparam logic [1:0] KIND_CROSS = 2'd1;
-  localparam logic [1:0] KIND_LEFT = 2'd2;
-  localparam logic [1:0] KIND_RIGHT = 2'd3;
-
   assign out_row = out_index[7:4];
   assign out_word = out_index[3:0];
-  assign slot_active = state == GATHER && phase <= 4'd11;
+  assign slot_active = state == GATHER;
 
+  // A neighbour in the other half of the output word is read from that word,
+  // else from the word beside it.
   always_comb begin
-    slot_dr = phase[3:2];
-    slot_kind = phase[1:0];
     slot_row = out_row + {2'd0, slot_dr} - 4'd1;
-    case (slot_kind)
-      KIND_LEFT: slot_word = out_word - 4'd1;
-      KIND_RIGHT: slot_word = out_word + 4'd1;
-      KIND_DOUBLE, KIND_CROSS: slot_word = out_word;
-    endcase
+    slot_high = slot_kind == KIND_CENTRE ? out_half : !out_half;
+    slot_word = out_word;
+    if (slot_kind == KIND_LEFT && !out_half) begin
+      slot_word = out_word - 4'd1;
+    end
+    if (slot_kind == KIND_RIGHT && out_half) begin
+      slot_word = out_word + 4'd1;
+    end
+    slot_shift = 2'(slot_dr == 2'd1) + 2'(slot_kind == KIND_CENTRE);
     slot_read = slot_active
              && !(out_row == 4'd0 && slot_dr == 2'd0)
              && !(out_row == 4'd15 && slot_dr == 2'd2)
-             && !(out_word == 4'd0 && slot_kind == KIND_LEFT)
-             && !(out_word == 4'd15 && slot_kind == KIND_RIGHT);
+             && !(out_word == 4'd0 && slot_kind == KIND_LEFT && !out_half)
+             && !(out_word == 4'd15 && slot_kind == KIND_RIGHT && out_half);
   end
 
   // macro port, shared by the eight banks
@@ -251,11 +278,10 @@ module ltm_grid #(
   logic       op0_read;
   logic       op0_flush;
   logic       op0_gather;
-  logic       op0_half;
+  logic       op0_high;
+  logic [1:0] op0_shift;
   logic       op0_first;
   logic       op0_last;
-  logic [1:0] op0_kind;
-  logic       op0_double;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -271,11 +297,10 @@ module ltm_grid #(
 
   always_ff @(posedge clk) begin
     if (flush_valid || slot_active) begin
-      op0_half <= flush_column[0];
-      op0_first <= phase == 4'd0;
-      op0_last <= phase == 4'd11;
-      op0_kind <= slot_kind;
-      op0_double <= slot_dr == 2'd1;
+      op0_high <= flush_valid ? flush_column[0] : slot_high;
+      op0_shift <= flush_valid ? 2'd0 : slot_shift;
+      op0_first <= slot_dr == 2'd0 && slot_kind == KIND_CENTRE;
+      op0_last <= slot_dr == 2'd2 && slot_kind == KIND_RIGHT;
     end
   end
 
@@ -283,11 +308,10 @@ module ltm_grid #(
   logic       op1_read;
   logic       op1_flush;
   logic       op1_gather;
-  logic       op1_half;
+  logic       op1_high;
+  logic [1:0] op1_shift;
   logic       op1_first;
   logic       op1_last;
-  logic [1:0] op1_kind;
-  logic       op1_double;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -303,54 +327,48 @@ module ltm_grid #(
 
   always_ff @(posedge clk) begin
     if (op0_flush || op0_gather) begin
-      op1_half <= op0_half;
+      op1_high <= op0_high;
+      op1_shift <= op0_shift;
       op1_first <= op0_first;
       op1_last <= op0_last;
-      op1_kind <= op0_kind;
-      op1_double <= op0_double;
     end
   end
 
-  // operation in flight, accumulate cycle
-  logic       accumulate;
-  logic       keep;
-  logic [1:0] flush_add;
-  logic [1:0] term_enable;
-  logic [1:0] term_high;
-  logic [1:0] term_shift [2];
+  // adder controls for the banks, which register them with the capture
   logic       zero_request;
+  logic       control_load;
+  logic       next_keep;
+  logic [5:0] next_select;
+  logic       next_high;
+  logic [1:0] accumulate;
   logic       gather_last;
   logic       chain_load;
-  logic [1:0] weight_shift;
 
   assign zero_request = state == CLEAR && clear_count == 9'd0;
-  assign weight_shift = {1'b0, op1_double};
+  assign control_load = op1_flush || op1_gather || zero_request;
+  assign next_keep = op1_gather && !op1_first;
+  assign next_high = op1_flush && op1_high;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int s = 0; s < 3; s++) begin
+        next_select[3*h+s] = op1_read && op1_high == 1'(h) && op1_shift == 2'(s);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accumulate <= 1'b0;
+      accumulate <= '0;
       write_flush <= 1'b0;
       gather_last <= 1'b0;
       chain_load <= 1'b0;
     end else begin
-      accumulate <= op1_flush || op1_gather || zero_request;
+      accumulate[0] <= control_load;
+      accumulate[1] <= op1_flush || zero_request;
       write_flush <= op1_flush;
       gather_last <= op1_gather && op1_last;
       chain_load <= gather_last;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (op1_flush || op1_gather || zero_request) begin
-      keep <= op1_gather && !op1_first;
-      flush_add[0] <= op1_flush && !op1_half;
-      flush_add[1] <= op1_flush && op1_half;
-      term_enable[0] <= op1_flush || (op1_read && op1_kind != KIND_RIGHT);
-      term_enable[1] <= op1_flush || (op1_read && op1_kind != KIND_LEFT);
-      term_high[0] <= !op1_flush && op1_kind != KIND_DOUBLE;
-      term_high[1] <= op1_flush || op1_kind == KIND_DOUBLE;
-      term_shift[0] <= op1_flush ? 2'd0 : weight_shift + 2'(op1_kind == KIND_DOUBLE);
-      term_shift[1] <= op1_flush ? 2'd0 : weight_shift + 2'(op1_kind == KIND_DOUBLE);
     end
   end
 
@@ -360,29 +378,29 @@ module ltm_grid #(
 
   for (genvar z = 0; z < LUMA_BINS; z++) begin : g_bank
     ltm_grid_bank u_bank (
-      .clk         (clk),
-      .ram_ce      (ram_ce),
-      .ram_we      (ram_we),
-      .ram_addr    (ram_addr),
-      .capture     (op1_read),
-      .accumulate  (accumulate),
-      .keep        (keep),
-      .flush_add   (flush_add),
-      .term_enable (term_enable),
-      .term_high   (term_high),
-      .term_shift  (term_shift),
-      .flush_sum   (flush_sum[z]),
-      .flush_count (flush_count[z]),
-      .cell_sum    (cell_sum[z]),
-      .cell_count  (cell_count[z])
+      .clk          (clk),
+      .ram_ce       (ram_ce),
+      .ram_we       (ram_we),
+      .ram_addr     (ram_addr),
+      .capture      (op1_read),
+      .control_load (control_load),
+      .next_keep    (next_keep),
+      .next_flush   (op1_flush),
+      .next_select  (next_select),
+      .next_high    (next_high),
+      .accumulate   (accumulate),
+      .flush_sum    (flush_sum[z]),
+      .flush_count  (flush_count[z]),
+      .cell_sum     (cell_sum[z]),
+      .cell_count   (cell_count[z])
     );
   end
 
-  // feed chain, cell h x 8 + z, so the luma neighbours are adjacent
+  // feed chain of one cell, bins in order; zeros shift in behind bin 7
   logic        feeding;
-  logic [3:0]  feed_index;
-  logic [32:0] chain_sum [16];
-  logic [20:0] chain_count [16];
+  logic [2:0]  feed_index;
+  logic [32:0] chain_sum [LUMA_BINS];
+  logic [20:0] chain_count [LUMA_BINS];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -392,8 +410,8 @@ module ltm_grid #(
       feeding <= 1'b1;
       feed_index <= '0;
     end else if (feeding) begin
-      feed_index <= feed_index + 4'd1;
-      if (feed_index == 4'd15) begin
+      feed_index <= feed_index + 3'd1;
+      if (feed_index == 3'd7) begin
         feeding <= 1'b0;
       end
     end
@@ -401,52 +419,69 @@ module ltm_grid #(
 
   always_ff @(posedge clk) begin
     if (chain_load) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int z = 0; z < LUMA_BINS; z++) begin
-          chain_sum[8*h+z] <= cell_sum[z][h];
-          chain_count[8*h+z] <= cell_count[z][h];
-        end
+      for (int z = 0; z < LUMA_BINS; z++) begin
+        chain_sum[z] <= cell_sum[z][0];
+        chain_count[z] <= cell_count[z][0];
       end
     end else if (feeding) begin
-      for (int i = 0; i < 15; i++) begin
-        chain_sum[i] <= chain_sum[i+1];
-        chain_count[i] <= chain_count[i+1];
+      for (int z = 0; z < LUMA_BINS - 1; z++) begin
+        chain_sum[z] <= chain_sum[z+1];
+        chain_count[z] <= chain_count[z+1];
       end
+      chain_sum[LUMA_BINS-1] <= '0;
+      chain_count[LUMA_BINS-1] <= '0;
     end
   end
 
-  // luma blur at the head of the chain
+  // luma blur, outer neighbours first, then twice the head
   logic [32:0] previous_sum;
   logic [20:0] previous_count;
-  logic [32:0] below_sum;
-  logic [20:0] below_count;
-  logic [32:0] above_sum;
-  logic [20:0] above_count;
+  logic        outer_valid;
+  logic [2:0]  outer_bin;
+  logic [32:0] outer_sum;
+  logic [20:0] outer_count;
+  logic [31:0] centre_sum;
+  logic [19:0] centre_count;
   logic        blur_valid;
   logic [2:0]  blur_bin;
   logic [32:0] blur_sum;
   logic [20:0] blur_count;
 
-  assign below_sum = feed_index[2:0] == 3'd0 ? 33'd0 : previous_sum;
-  assign below_count = feed_index[2:0] == 3'd0 ? 21'd0 : previous_count;
-  assign above_sum = feed_index[2:0] == 3'd7 ? 33'd0 : chain_sum[1];
-  assign above_count = feed_index[2:0] == 3'd7 ? 21'd0 : chain_count[1];
+  always_ff @(posedge clk) begin
+    if (chain_load) begin
+      previous_sum <= '0;
+      previous_count <= '0;
+    end else if (feeding) begin
+      previous_sum <= chain_sum[0];
+      previous_count <= chain_count[0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      outer_valid <= 1'b0;
       blur_valid <= 1'b0;
     end else begin
-      blur_valid <= feeding;
+      outer_valid <= feeding;
+      blur_valid <= outer_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (feeding) begin
-      previous_sum <= chain_sum[0];
-      previous_count <= chain_count[0];
-      blur_bin <= feed_index[2:0];
-      blur_sum <= below_sum + {chain_sum[0][31:0], 1'b0} + above_sum;
-      blur_count <= below_count + {chain_count[0][19:0], 1'b0} + above_count;
+      outer_bin <= feed_index;
+      outer_sum <= previous_sum + chain_sum[1];
+      outer_count <= previous_count + chain_count[1];
+      centre_sum <= chain_sum[0][31:0];
+      centre_count <= chain_count[0][19:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (outer_valid) begin
+      blur_bin <= outer_bin;
+      blur_sum <= outer_sum + {centre_sum, 1'b0};
+      blur_count <= outer_count + {centre_count, 1'b0};
     end
   end
 

@@ -140,6 +140,7 @@ module ltm_grid_splat #(
   logic [11:0]          decode_luma [LANES];
   logic [LUMA_BINS-1:0] decode_hit [LANES];
   logic [LUMA_BINS-1:0] decode_keep [LANES];
+  logic [LUMA_BINS-1:0] decode_keep_count [LANES];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -163,6 +164,7 @@ module ltm_grid_splat #(
         for (int z = 0; z < LUMA_BINS; z++) begin
           decode_hit[l][z] <= in_luma[l][11:9] == 3'(z);
           decode_keep[l][z] <= in_luma[l][11:9] == 3'(z) && !here_first;
+          decode_keep_count[l][z] <= in_luma[l][11:9] == 3'(z) && !here_first;
         end
       end
     end
@@ -172,7 +174,9 @@ module ltm_grid_splat #(
   logic [21:0] lane_sum [LANES][LUMA_BINS];
   logic [9:0]  lane_count [LANES][LUMA_BINS];
 
-  // The first beat of a cell loads its bin and clears the others.
+  // The first beat of a cell loads its bin and clears the others. The bin
+  // select is held twice, once for the sums and once for the counts, to halve
+  // its load in front of the adders.
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [21:0] kept_sum;
     logic [9:0]  kept_count;
@@ -185,6 +189,8 @@ module ltm_grid_splat #(
       for (int z = 0; z < LUMA_BINS; z++) begin
         if (decode_keep[l][z]) begin
           kept_sum = kept_sum | lane_sum[l][z];
+        end
+        if (decode_keep_count[l][z]) begin
           kept_count = kept_count | lane_count[l][z];
         end
       end

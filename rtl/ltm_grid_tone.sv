@@ -11,15 +11,15 @@ module ltm_grid_tone (
 
   import ltm_pkg::*;
 
-  logic [3:0] valid;
+  logic [4:0] valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       out_valid <= 1'b0;
     end else begin
-      valid <= {valid[2:0], in_valid};
-      out_valid <= valid[3];
+      valid <= {valid[3:0], in_valid};
+      out_valid <= valid[4];
     end
   end
 
@@ -47,16 +47,29 @@ module ltm_grid_tone (
     end
   end
 
-  // second level and difference
-  logic        [15:0] low_gain;
-  logic        [5:0]  weight;
-  logic signed [16:0] difference;
+  // second level
+  logic [15:0] low_gain;
+  logic [15:0] high_gain;
+  logic [5:0]  pair_weight;
 
   always_ff @(posedge clk) begin
     if (valid[0]) begin
       low_gain <= low_part[low_group];
-      difference <= $signed({1'b0, high_part[high_group]}) - $signed({1'b0, low_part[low_group]});
-      weight <= fraction;
+      high_gain <= high_part[high_group];
+      pair_weight <= fraction;
+    end
+  end
+
+  // difference
+  logic        [15:0] base_gain;
+  logic        [5:0]  weight;
+  logic signed [16:0] difference;
+
+  always_ff @(posedge clk) begin
+    if (valid[1]) begin
+      base_gain <= low_gain;
+      difference <= $signed({1'b0, high_gain}) - $signed({1'b0, low_gain});
+      weight <= pair_weight;
     end
   end
 
@@ -66,8 +79,8 @@ module ltm_grid_tone (
   logic signed [20:0] product_high;
 
   always_ff @(posedge clk) begin
-    if (valid[1]) begin
-      product_gain <= low_gain;
+    if (valid[2]) begin
+      product_gain <= base_gain;
       product_low <= difference * $signed({1'b0, weight[2:0]});
       product_high <= difference * $signed({1'b0, weight[5:3]});
     end
@@ -77,7 +90,7 @@ module ltm_grid_tone (
   logic signed [23:0] product;
 
   always_ff @(posedge clk) begin
-    if (valid[2]) begin
+    if (valid[3]) begin
       sum_gain <= product_gain;
       product <= 24'(product_low) + (24'(product_high) <<< 3);
     end
@@ -91,7 +104,7 @@ module ltm_grid_tone (
   assign total = $signed({3'd0, sum_gain, 6'd0}) + 25'(product) + 25'sd31 + 25'(product[6]);
 
   always_ff @(posedge clk) begin
-    if (valid[3]) begin
+    if (valid[4]) begin
       out_gain <= total[21:6];
     end
   end

@@ -83,9 +83,12 @@ pixels, so the lane sums are 22 bits and the counts 10 bits, and so are their
 totals over the lanes.
 
 A flush reads the word of the cell from all eight macros at once, adds the
-totals to the cell's half of the word and writes the word back. The read is
-issued the cycle after the flush stage, its data is captured the cycle after
-the macro's access, the add is done in the next cycle, and the write follows.
+totals to the cell's half of the word, passes the other half through and writes
+the word back. The read is issued the cycle after the flush stage, its data is
+captured the cycle after the macro's access, the add is done in the next cycle,
+and the write follows. Each bank registers its own copies of the adder controls
+with the capture (one copy for each half of the sum and one for the count), so
+no control fans out across the eight banks in the add cycle.
 The read and the write of one flush are three cycles apart. A cell lasts at
 least four beats (``cell_w / LANES`` is at least 4 for every legal geometry),
 so the next flush reads its word after the previous write has landed, even
@@ -96,40 +99,44 @@ Frame end
 ---------
 
 The last beat of the frame makes the last flush. Eight cycles later the
-processor starts. It computes each grid word of the result in turn, in
-address order, with a period of 16 cycles.
+processor starts. It computes each cell of the result in turn, in address
+order and low cell first within a word, with a period of 9 cycles (18 a word).
 
 Blur in x and y
 ~~~~~~~~~~~~~~~
 
-For output word (row ``r``, word ``k``) the processor makes four reads in
-each of the rows ``r - 1``, ``r`` and ``r + 1``, all eight macros in parallel,
-and accumulates them into the two cells of each bank with the weights of the
-two blurs. Word ``k`` is read twice, so that every read adds at most one cell
-to each accumulator:
+For output cell ``c = 2k + h`` in row ``r`` the processor makes three reads in
+each of the rows ``r - 1``, ``r`` and ``r + 1``, all eight macros in parallel.
+Every read adds one half of the word it reads, with the weights of the two
+blurs, to one accumulator per bank:
 
-================  ===================  =======================
-read              low cell 2k adds     high cell 2k + 1 adds
-================  ===================  =======================
-word ``k``        low cell x ``2w``    high cell x ``2w``
-word ``k``        high cell x ``w``    low cell x ``w``
-word ``k - 1``    high cell x ``w``    nothing
-word ``k + 1``    nothing              low cell x ``w``
-================  ===================  =======================
+==============  ======================  ======================  ========
+read            word when ``h`` = 0     word when ``h`` = 1     weight
+==============  ======================  ======================  ========
+cell ``c``      ``k``, low half         ``k``, high half        ``2w``
+cell ``c - 1``  ``k - 1``, high half    ``k``, low half         ``w``
+cell ``c + 1``  ``k``, high half        ``k + 1``, low half     ``w``
+==============  ======================  ======================  ========
 
-Here ``w`` is 2 for row ``r`` and 1 for rows ``r - 1`` and ``r + 1``. A read
-beyond an edge is skipped and counts as zero. The grid is not written during
-the blur, so every read sees the statistics of the frame. The accumulators
-are the banks' write data registers, which the flushes also use.
+Here ``w`` is 2 for row ``r`` and 1 for rows ``r - 1`` and ``r + 1``, so the
+term is the read half shifted left by 0, 1 or 2. A read beyond an edge is
+skipped and counts as zero. The grid is not written during the blur, so
+every read sees the statistics of the frame. The accumulator is the bank's
+low write data register, which the flushes also use.
+
+Working on one cell half a read halves the adders of the banks against a
+scheme that gathers both cells of a word at once, at the price of 18 reads a
+word instead of 12.
 
 Blur in luma and normalization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the twelfth read the 16 cells of the word (2 cells of 8 bins) are loaded
-into a shift chain, low cell first and bins in order. The chain moves one
-cell a cycle past the luma blur, which adds the previous cell, twice the
-head and the next cell, with zero beyond bins 0 and 7. The next word's reads
-overlap the chain.
+Four cycles after the ninth read the eight bins of the cell are loaded into a
+shift chain, bins in order. The chain moves one bin a cycle, with zeros
+shifted in behind bin 7, and the bin that left it last is kept, zero before
+bin 0. The luma blur adds the previous and the next bin in one stage and
+twice the head in the next. The next cell's reads overlap the chain, which
+is empty after 8 of the 9 cycles.
 
 The divider takes one cell a cycle. A cell with a count of 0 is replaced by
 the bin's centre (256 + 512 z) over 1. Thirteen restoring steps give the
@@ -141,10 +148,10 @@ Tone curve and gains
 ~~~~~~~~~~~~~~~~~~~~
 
 The tone stage selects ``TONE[i]`` and ``TONE[min(63, i + 1)]`` with
-``i = v div 64`` (two levels of 16-way and 4-way selects), multiplies their
-difference by ``v mod 64`` in two partial products, and adds the difference
-rounded to nearest even on 6 bits. This equals the specification's
-``lerp`` with weight ``(v mod 64) x 16``.
+``i = v div 64`` (two stages of 16-way and 4-way selects), takes their
+difference in a stage of its own, multiplies it by ``v mod 64`` in two partial
+products, and adds the product rounded to nearest even on 6 bits. This
+equals the specification's ``lerp`` with weight ``(v mod 64) x 16``.
 
 Gains arrive in the order of the chain. Eight of them fill a gain word, which
 is written to the macro of the row's parity in the cycle after its last gain.
@@ -152,10 +159,10 @@ is written to the macro of the row's parity in the cycle after its last gain.
 Clear and release
 ~~~~~~~~~~~~~~~~~
 
-After the last gather the write data registers are loaded with zero and all
-256 words of the eight grid macros are written. When the clear and the last
-gain write are done, ``gains_valid`` rises, and ``grid_busy`` falls one cycle
-later.
+Four cycles after the last gather read, once its add is done, the write data
+registers are loaded with zero and all 256 words of the eight grid macros are
+written. When the clear and the last gain write are done, ``gains_valid``
+rises, and ``grid_busy`` falls one cycle later.
 
 Busy and validity
 -----------------
@@ -187,15 +194,16 @@ step                                        cycles      note
 reset clear                                 257         zero load, then 256 writes
 splat, from a beat to its flush             4
 drain after the last flush                  8
-gather, 256 words                           4,096       16 cycles a word
-chain, blur, divider and tone               23          behind the gather
+gather, 512 cells                           4,608       9 cycles a cell
+last add                                    4
+chain, blur, divider and tone               under 40    behind the last read
 clear                                       257         covers the tail above
 release                                     2
-last beat to ``grid_busy`` low              4,367       every frame, any geometry
+last beat to ``grid_busy`` low              4,883       every frame, any geometry
 ==========================================  ==========  ===========================
 
 The last row was measured in every run of the unit testbench below. It does
-not depend on the geometry, so the design point takes the same 4,367 cycles.
+not depend on the geometry, so the design point takes the same 4,883 cycles.
 
 Model
 -----
