@@ -1,0 +1,46 @@
+# Tool commands for the flow: synthesis, place and route, equivalence
+# flow/flow.mk names the steps; this file says which program runs each one.
+
+FLOW_THREADS ?= 8
+SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))/..)
+
+SYNTH_TOOL ?= gatesyn
+PNR_TOOL ?= laypnr
+EQUIV_TOOL ?= eqcheck
+TOOL_VERSIONS = $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL)
+
+# $(call run_synth,OUT_DIR): synthesis of $(FLOW_TOP) from $(RTL_FILES) into OUT_DIR/synth.v
+define run_synth
+	mkdir -p $(1)
+	SYNTH_OUT=$(1) SYNTH_TOP=$(FLOW_TOP) SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FUNC) \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	SIGNOFF_HOME=$(SIGNOFF_HOME) FLOW_THREADS=$(FLOW_THREADS) \
+	$(SYNTH_TOOL) tools/synth.tcl > $(1)/synth.log 2>&1
+endef
+
+# $(call run_pnr,SCRIPT,LOG[,VARIABLES]): one stage of the layout flow
+define run_pnr
+	mkdir -p $(dir $(2))
+	FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) SIGNOFF_HOME=$(SIGNOFF_HOME) \
+	LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(LIBS_FAST)" LIBS_TYPICAL="$(LIBS_TYPICAL)" MACRO_LIBS="$(MACRO_LIBS)" \
+	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
+	SDC_FUNC=$(SDC_FUNC) SDC_SHIFT=$(SDC_SHIFT) FLOW_THREADS=$(FLOW_THREADS) $(3) \
+	$(PNR_TOOL) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(2) $(1) > /dev/null 2>&1 || \
+	{ grep -E '^(\[ERROR|Error|ERROR|FAIL)' $(2) | tail -12; exit 1; }
+endef
+
+
+# $(call run_equiv,NETLIST,OUT_DIR): the netlist against the RTL, with the scan
+# outputs taken off both and scan_en held low. The checker runs in OUT_DIR with
+# its inputs one folder below, and refuses paths through links.
+define run_equiv
+	rm -rf $(2) && mkdir -p $(2)/in
+	cp -r $(FLOW_BUILD)/1_synth/stages $(2)/in/stages
+	$(SYNTH_TOOL) ref --top $(FLOW_TOP) $(foreach l,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(l)) \
+	  --remove-port scan_out -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
+	python3 tools/drop_scan_out.py $(1) $(2)/in/netlist.v
+	sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach l,$(LIBS_SLOW) $(MACRO_LIBS),'$(l)'))|' \
+	  -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equiv.yaml > $(2)/job.yaml
+	cd $(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1
+endef
+comma := ,
