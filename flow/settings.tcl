@@ -1,0 +1,78 @@
+# Layout settings of baranof_ltm, by stage
+
+set build $::env(FLOW_BUILD)
+set platform $::env(PLATFORM_DIR)
+set top baranof_ltm
+set site asap7sc7p5t
+
+# Floorplan
+# Utilization counts cells, taps and macros over the core.
+set floorplan(utilization) 0.63
+set floorplan(aspect) 2.0
+set floorplan(core_space) 2.16
+set floorplan(macro_halo) 2.0
+set floorplan(pair_channel) 12.0
+set floorplan(gains_channel) 30.0
+set floorplan(mouth_depth) 6.0
+set floorplan(min_row_gap) 18.0
+set floorplan(grid_macros) {u_grid.*}
+set floorplan(gain_pattern) {*gain*}
+set floorplan(seam_macros) {u_seam.*}
+
+# Pins
+# Steps between neighbouring pins along an edge, alternating between the two layers
+set pins(horizontal_layers) {M4 M6}
+set pins(vertical_layers) {M5 M7}
+set pins(steps) {0.144 0.12}
+set pins(group_space) 4.0
+
+# Taps
+set taps(cell) TAPCELL_ASAP7_75t_L
+set taps(distance) 25
+
+# Power grid
+set pdn(rail_width) 0.018
+set pdn(rail_pitch) 0.54
+set pdn(m9_width) 1.6
+set pdn(m9_pitch) 12.0
+set pdn(bump_pitch) 40.0
+
+# Scan
+set scan(chains) 16
+set scan(flop_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(lockup_cell) DLLx1_ASAP7_75t_L
+set scan(first_stage) {*.meta*}
+
+# Placement
+set place(density) 0.66
+set place(seed) 1
+set place(setup_margin) 0
+set place(hold_margin) 5
+set place(port_buffer) BUFx2_ASAP7_75t_L
+
+# Clock tree
+set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set cts(root_buffer) BUFx24_ASAP7_75t_L
+set cts(max_skew) 25
+set cts(clock_layer) M5
+set cts(macro_lead) 40
+set cts(macro_reach) 60
+set cts(delay_buffer) BUFx4f_ASAP7_75t_L
+set cts(balance_tolerance) 10
+
+# Routing
+set route(signal_layers) M2-M7
+set route(clock_layers) M4-M7
+set route(adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+
+# Fill
+set fill(cells) {}
+foreach vt {L SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill(cells) ${cell}_ASAP7_75t_$vt
+  }
+}
+
+# Cells kept out of repair, but for the hold buffers
+set dont_use {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* DHL*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
+set dont_use_except {HB*xp67_ASAP7_75t_L}

@@ -1,0 +1,16 @@
+run,netlist,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC,area um2,cells,note
+r01,first full RTL,synthesis,-103,,,,,35158,97060,estimate at SS with layout figures; 21159 registers; SLVT 9.3%
+r02,first full RTL,placement,-43.6,-7700,,,,38210,117020,SS func with 5% OCV and 20.4 ps uncertainty; ideal clocks; SLVT 21.9%
+r03,first full RTL,clock tree,-75.8,-54069,0.0,,,39155,126582,propagated clocks; 6540 hold buffers; SLVT 16.2%
+r04,first full RTL,detailed route,-83.8,-34720,0.0,0,23140,39488,130846,GRT estimate; all DRC markers on the M8 and V8 supply straps
+r05,first full RTL,clock tree,-70.2,-46310,-83.1,,,39338,128622,register-port tree delayed to the core latency; 9030 hold buffers; hold miss at scan_in[0]
+r06,first full RTL,ECO,-92.8,-47195,0.0,0,0,39607,133070,M9-only grid; extracted; 333 hold buffers in the ECO
+r07,first full RTL,placement,-49.4,-11617,,,,38147,116413,scan_in[0] timed against reg_clk; SLVT 19.7%
+r07,first full RTL,clock tree,-71.4,-30736,0.0,,,39200,126582,clk latency 356-367 ps; skew 10.3 ps; reg_clk behind 16 buffers
+r07,first full RTL,ECO,-71.3,-34253,0.0,0,0,39650,134021,extracted; 11185 hold buffers in all; three markers cleared by moving two cells
+r08,integrated RTL,synthesis,-8,,,,,34723,93153,estimate; 21211 registers in 454 clock gates (96% gated); SLVT 6.9%
+r08,integrated RTL,placement,5.3,0,,,,37461,109113,SLVT 14.0%
+r08,integrated RTL,clock tree,-43.6,-4598,0.0,,,38456,118806,clk latency 322-335 ps; skew 13.2 ps; reg_clk behind 12 buffers
+r08,integrated RTL,global route,-2.7,-10.5,0.0,0,,,122662,4728 gcell edges over the adjusted capacity with free tracks
+r08,integrated RTL,ECO,-0.01,-0.01,0.0,0,0,,125503,extracted; 13865 hold buffers in all
+r08,integrated RTL,sign-off timing,5.8,0,7.6,,,,125503,signoff --only slack/clocks/electrical: setup at SS and hold at FF on extracted wires; slack and electrical pass

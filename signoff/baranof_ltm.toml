@@ -1,0 +1,97 @@
+include = "signoff/baranof_ltm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth/synth.v"
+def = "build/flow/7_1_fill.def"
+gds = "build/flow/7_2_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros of the kit, with the project's simulation models
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Resets, each into a two-flop synchronizer of its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_regs.u_bridge.u_reset.u_sync.meta"]
+modes = ["func"]
+reason = "the register-port reset pin is asserted asynchronously"
+
+# Register port handshake, reg_clk to clk and back
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.bridge_req"]
+to = ["u_regs.u_target.u_req_sync.meta"]
+reason = "four-phase request into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_target.core_ack"]
+to = ["u_regs.u_bridge.u_ack_sync.meta"]
+reason = "four-phase acknowledge into the register-port domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_target.reset_notice"]
+to = ["u_regs.u_bridge.u_notice_sync.meta"]
+reason = "core reset state into the register-port domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_bridge.notice_ack"]
+to = ["u_regs.u_target.u_notice_ack_sync.meta"]
+reason = "confirmation of the core reset notice into the core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_bridge.hold_write", "u_regs.u_bridge.hold_addr", "u_regs.u_bridge.hold_wdata"]
+reason = "address and write data are held from before the request rises until it falls, and the core samples them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_file.response_data"]
+reason = "read data is held from before the acknowledge rises, and the register-port side samples it only after the synchronized acknowledge"
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for scan flops and stitched into 16 chains after placement, with scan_en low in functional mode"
+
+# Power from the testbench's workload
+[power]
+mode = "func"
+workload = "test=workload"
+# Feed points of a 40 um bump array on each rail's M9 straps, as the grid stage
+# writes them (reports/power_sources.toml) for the frozen outline
+sources.VDD = [["M9", 23.160, 22.160], ["M9", 59.160, 22.160], ["M9", 107.160, 22.160], ["M9", 143.160, 22.160], ["M9", 182.516, 22.160], ["M9", 227.160, 22.160], ["M9", 263.160, 22.160], ["M9", 299.160, 22.160], ["M9", 23.160, 62.160], ["M9", 59.160, 62.160], ["M9", 107.160, 62.160], ["M9", 143.160, 62.160], ["M9", 182.516, 62.160], ["M9", 227.160, 62.160], ["M9", 263.160, 62.160], ["M9", 299.160, 62.160], ["M9", 23.160, 102.160], ["M9", 59.160, 102.160], ["M9", 107.160, 102.160], ["M9", 143.160, 102.160], ["M9", 182.516, 102.160], ["M9", 227.160, 102.160], ["M9", 263.160, 102.160], ["M9", 299.160, 102.160], ["M9", 23.160, 142.160], ["M9", 59.160, 142.160], ["M9", 107.160, 142.160], ["M9", 143.160, 142.160], ["M9", 182.516, 142.160], ["M9", 227.160, 142.160], ["M9", 263.160, 142.160], ["M9", 299.160, 142.160]]
+sources.VSS = [["M9", 17.160, 22.160], ["M9", 65.160, 22.160], ["M9", 101.160, 22.160], ["M9", 137.160, 22.160], ["M9", 185.160, 22.160], ["M9", 221.160, 22.160], ["M9", 257.160, 22.160], ["M9", 305.160, 22.160], ["M9", 17.160, 62.160], ["M9", 65.160, 62.160], ["M9", 101.160, 62.160], ["M9", 137.160, 62.160], ["M9", 185.160, 62.160], ["M9", 221.160, 62.160], ["M9", 257.160, 62.160], ["M9", 305.160, 62.160], ["M9", 17.160, 102.160], ["M9", 65.160, 102.160], ["M9", 101.160, 102.160], ["M9", 137.160, 102.160], ["M9", 185.160, 102.160], ["M9", 221.160, 102.160], ["M9", 257.160, 102.160], ["M9", 305.160, 102.160], ["M9", 17.160, 142.160], ["M9", 65.160, 142.160], ["M9", 101.160, 142.160], ["M9", 137.160, 142.160], ["M9", 185.160, 142.160], ["M9", 221.160, 142.160], ["M9", 257.160, 142.160], ["M9", 305.160, 142.160]]
+
+# The lockup latch between the register-port flops and the core flops of chain 0
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the scan chain crosses from reg_clk to clk behind it"
