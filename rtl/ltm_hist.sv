@@ -1,9 +1,9 @@
 // Overlap histogram: six bin macros, the pair update pipeline and the frame state
-// A pair is read in an even cycle, updated from the captured word two cycles later
-// and written back in the odd cycle after that. The pair behind it may read the
-// same bin before that write lands, so its update takes the word still held in the
-// write register instead. The solver reads and clears the macros through the same
-// port registers once the frame is closed.
+// A pair is read in an even cycle, updated in two stages from the captured word and
+// written back in the odd cycle five cycles after the read. The two pairs ahead of
+// it may still be writing its bin, so its update takes the newest of their words
+// instead. The solver reads and clears the macros through the same port registers
+// once the frame is closed.
 module ltm_hist (
   input  logic             clk,
   input  logic             rst,
@@ -52,21 +52,27 @@ module ltm_hist (
   logic         input_valid;
   logic [76:0]  input_pair;
 
-  // read and update stages
+  // read, update and write stages
   logic         read_valid;
   logic [76:0]  read_pair;
-  logic [2:0]   read_hit;
+  logic [2:0]   read_hit_newer;
+  logic [2:0]   read_hit_older;
+  logic         read_after_gap;
   logic         update_valid;
   logic [76:0]  update_pair;
-  logic [2:0]   select_forward;
+  logic [2:0]   select_newer;
+  logic [2:0]   select_older;
   logic [2:0]   select_high;
   logic [2:0]   select_low;
+  logic         write_valid;
+  logic [16:0]  write_bins;
 
   // macro ports
   logic [5:0]       macro_ce;
   logic [5:0]       macro_we;
   logic [2:0][7:0]  macro_addr;
   logic [2:0][63:0] macro_wdata;
+  logic [2:0][63:0] older_wdata;
   logic [5:0][63:0] macro_rdata;
   logic [5:0]       capture_en;
 
@@ -76,6 +82,7 @@ module ltm_hist (
   logic [2:0]       load_addr;
   logic [2:0][63:0] next_wdata;
   logic [2:0]       load_wdata;
+  logic             load_result;
   logic [2:0][63:0] update_word;
   logic [2:0][63:0] updated_word;
 
@@ -93,7 +100,7 @@ module ltm_hist (
   // frame state
   assign close_last = accept & ovl_in_tlast;
   assign close_forced = (state == OPEN) & pix_frame_end & frame_open & end_seen & ~close_last;
-  assign drained = ~input_valid & ~read_valid & ~update_valid;
+  assign drained = ~input_valid & ~read_valid & ~update_valid & ~write_valid;
   assign frame_closed = (state == CLOSED);
   assign closed = frame_closed & drained;
 
@@ -163,6 +170,7 @@ module ltm_hist (
       input_valid <= 1'b0;
       read_valid <= 1'b0;
       update_valid <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
       if (accept) begin
         input_valid <= 1'b1;
@@ -172,6 +180,7 @@ module ltm_hist (
       if (phase) begin
         read_valid <= input_valid;
         update_valid <= read_valid;
+        write_valid <= update_valid;
       end
     end
   end
@@ -189,38 +198,64 @@ module ltm_hist (
     end
   end
 
+  // The pair in the update stage writes two cycles after this read and the pair in
+  // the write stage one cycle after it, so both are compared with the pair read now.
   always_ff @(posedge clk) begin
     if (~phase & read_valid) begin
+      read_after_gap <= ~update_valid;
       for (int ch = 0; ch < 3; ch++) begin
-        read_hit[ch] <= update_valid
-                      & (read_pair[76:72] == update_pair[76:72])
-                      & (read_pair[12*ch+8 +: 4] == update_pair[12*ch+8 +: 4]);
+        read_hit_newer[ch] <= update_valid
+                            & (read_pair[76:72] == update_pair[76:72])
+                            & (read_pair[12*ch+8 +: 4] == update_pair[12*ch+8 +: 4]);
+        read_hit_older[ch] <= write_valid
+                            & (read_pair[76:72] == write_bins[16:12])
+                            & (read_pair[12*ch+8 +: 4] == write_bins[4*ch +: 4]);
       end
     end
   end
 
   // word sources as one-hot selects, one set per channel to keep the fan-out low
+  // The word of the pair two ahead sits in the write data register after a gap and
+  // in the older copy otherwise.
   always_ff @(posedge clk) begin
     if (phase & read_valid) begin
       update_pair <= read_pair;
-      select_forward <= read_hit;
-      select_high <= ~read_hit & {3{read_pair[76]}};
-      select_low <= ~read_hit & {3{~read_pair[76]}};
+      select_newer <= read_hit_newer | (read_hit_older & {3{read_after_gap}});
+      select_older <= ~read_hit_newer & read_hit_older & {3{~read_after_gap}};
+      select_high <= ~read_hit_newer & ~read_hit_older & {3{read_pair[76]}};
+      select_low <= ~read_hit_newer & ~read_hit_older & {3{~read_pair[76]}};
     end
   end
 
-  // bin update, with the previous pair's word forwarded on a hit
+  always_ff @(posedge clk) begin
+    if (phase & update_valid) begin
+      write_bins <= {update_pair[76:72], update_pair[32 +: 4], update_pair[20 +: 4], update_pair[8 +: 4]};
+    end
+  end
+
+  // bin update in two stages, with a forwarded word on a hit
+  assign load_result = phase & update_valid;
+
   for (genvar ch = 0; ch < 3; ch++) begin : g_update
-    assign update_word[ch] = ({64{select_forward[ch]}} & macro_wdata[ch])
+    assign update_word[ch] = ({64{select_newer[ch]}} & macro_wdata[ch])
+                           | ({64{select_older[ch]}} & older_wdata[ch])
                            | ({64{select_high[ch]}} & capture[2*ch+1])
                            | ({64{select_low[ch]}} & capture[2*ch]);
 
     ltm_hist_update u_update (
+      .clk     (clk),
+      .enable  (~phase & update_valid),
       .word    (update_word[ch]),
       .value_a (update_pair[12*ch+11:12*ch]),
       .value_b (update_pair[36+12*ch+11:36+12*ch]),
       .updated (updated_word[ch])
     );
+
+    always_ff @(posedge clk) begin
+      if (load_result) begin
+        older_wdata[ch] <= macro_wdata[ch];
+      end
+    end
   end
 
   // next macro operation: reset clear, solver, pair read, pair write
@@ -245,20 +280,27 @@ module ltm_hist (
       load_addr[access_macro[2:1]] = 1'b1;
       next_addr[access_macro[2:1]] = access_addr;
       load_wdata[access_macro[2:1]] = access_write;
-    end else if (phase & input_valid) begin
-      for (int ch = 0; ch < 3; ch++) begin
-        next_ce[2*ch+input_pair[76]] = 1'b1;
-        load_addr[ch] = 1'b1;
-        next_addr[ch] = {input_pair[75:72], input_pair[12*ch+8 +: 4]};
+    end else begin
+      if (phase & input_valid) begin
+        for (int ch = 0; ch < 3; ch++) begin
+          next_ce[2*ch+input_pair[76]] = 1'b1;
+          load_addr[ch] = 1'b1;
+          next_addr[ch] = {input_pair[75:72], input_pair[12*ch+8 +: 4]};
+        end
       end
-    end else if (~phase & update_valid) begin
-      for (int ch = 0; ch < 3; ch++) begin
-        next_ce[2*ch+update_pair[76]] = 1'b1;
-        next_we[2*ch+update_pair[76]] = 1'b1;
-        load_addr[ch] = 1'b1;
-        next_addr[ch] = {update_pair[75:72], update_pair[12*ch+8 +: 4]};
-        load_wdata[ch] = 1'b1;
-        next_wdata[ch] = updated_word[ch];
+      if (~phase & write_valid) begin
+        for (int ch = 0; ch < 3; ch++) begin
+          next_ce[2*ch+write_bins[16]] = 1'b1;
+          next_we[2*ch+write_bins[16]] = 1'b1;
+          load_addr[ch] = 1'b1;
+          next_addr[ch] = {write_bins[15:12], write_bins[4*ch +: 4]};
+        end
+      end
+      if (load_result) begin
+        for (int ch = 0; ch < 3; ch++) begin
+          load_wdata[ch] = 1'b1;
+          next_wdata[ch] = updated_word[ch];
+        end
       end
     end
   end

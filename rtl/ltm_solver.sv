@@ -29,7 +29,7 @@ module ltm_solver (
   import ltm_pkg::*;
 
   localparam int LANES = 4;
-  localparam int BATCH_CYCLES = 20;
+  localparam int BATCH_CYCLES = 21;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -62,46 +62,39 @@ module ltm_solver (
   logic [15:0]       lane_mean_b [LANES];
 
   // products
-  logic        stage0_valid;
-  logic [15:0] stage0_w;
-  logic [15:0] stage0_a;
-  logic [15:0] stage0_b;
-  logic        stage1_valid;
-  logic [15:0] stage1_w;
-  logic [15:0] stage1_a;
-  logic [15:0] stage1_b;
-  logic [23:0] stage1_wa_lo;
-  logic [23:0] stage1_wa_hi;
-  logic [23:0] stage1_wb_lo;
-  logic [23:0] stage1_wb_hi;
-  logic        stage2_valid;
-  logic [15:0] stage2_w;
-  logic [15:0] stage2_a;
-  logic [15:0] stage2_b;
-  logic [31:0] stage2_wa;
-  logic [31:0] stage2_wb;
-  logic        stage3_valid;
-  logic [15:0] stage3_w;
-  logic [31:0] stage3_wa;
-  logic [31:0] stage3_wb;
-  logic [39:0] stage3_aa_lo;
-  logic [39:0] stage3_aa_hi;
-  logic [39:0] stage3_ab_lo;
-  logic [39:0] stage3_ab_hi;
-  logic        stage4_valid;
-  logic [15:0] stage4_w;
-  logic [31:0] stage4_wa;
-  logic [31:0] stage4_wb;
-  logic [47:0] stage4_waa;
-  logic [47:0] stage4_wab;
+  logic                  stage0_valid;
+  logic [15:0]           stage0_w;
+  logic [15:0]           stage0_a;
+  logic [15:0]           stage0_b;
+  logic [6:1]            stage_valid;
+  logic [3:1][15:0]      stage_w;
+  logic [3:1][15:0]      stage_a;
+  logic [3:1][15:0]      stage_b;
+  logic [3:0][19:0]      stage1_wa;
+  logic [3:0][19:0]      stage1_wb;
+  logic [1:0][23:0]      stage2_wa;
+  logic [1:0][23:0]      stage2_wb;
+  logic [31:0]           stage3_wa;
+  logic [31:0]           stage3_wb;
+  logic [6:4][15:0]      late_w;
+  logic [6:4][31:0]      late_wa;
+  logic [6:4][31:0]      late_wb;
+  logic [3:0][35:0]      stage4_aa;
+  logic [3:0][35:0]      stage4_ab;
+  logic [1:0][39:0]      stage5_aa;
+  logic [1:0][39:0]      stage5_ab;
+  logic [47:0]           stage6_aa;
+  logic [47:0]           stage6_ab;
 
   // group sums
   logic [19:0] sum_w;
   logic [35:0] sum_a;
   logic [35:0] sum_b;
-  logic [51:0] sum_aa;
-  logic [51:0] sum_ab;
+  logic [52:0] sum_aa;
+  logic [52:0] sum_ab;
+  logic [52:0] lambda;
   logic [3:0]  bins_summed;
+  logic [4:0]  sum_first;
   logic        group_ready;
   logic        fit_start;
   logic        fit_busy;
@@ -122,12 +115,25 @@ module ltm_solver (
   logic [3:0]  write_row;
   logic [3:0]  write_index;
   logic        write_last_row;
+  logic        pick_valid;
+  logic [7:0]  pick_addr;
+  logic        pick_lens;
+  logic [2:0]  pick_k;
+  logic        pick_final;
+  logic [2:0][13:0] pick_gain;
+  logic [2:0][15:0] pick_offset;
   logic        blend_valid;
   logic [7:0]  blend_addr;
-  logic [2:0]  blend_k;
+  logic [2:0][2:0] blend_k_gain;
+  logic [2:0][2:0] blend_k_offset;
   logic [2:0][12:0] blend_gain;
   logic [2:0][15:0] blend_offset;
   logic        blend_final;
+  logic        scale_valid;
+  logic [7:0]  scale_addr;
+  logic        scale_final;
+  logic [2:0][18:0] scale_gain;
+  logic [2:0][18:0] scale_offset;
 
   // sequencer
   // A new group starts only once the group before the current one has gone to the
@@ -247,16 +253,10 @@ module ltm_solver (
   always_ff @(posedge clk) begin
     if (rst) begin
       stage0_valid <= 1'b0;
-      stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
-      stage3_valid <= 1'b0;
-      stage4_valid <= 1'b0;
+      stage_valid <= '0;
     end else begin
       stage0_valid <= |lane_done;
-      stage1_valid <= stage0_valid;
-      stage2_valid <= stage1_valid;
-      stage3_valid <= stage2_valid;
-      stage4_valid <= stage3_valid;
+      stage_valid <= {stage_valid[5:1], stage0_valid};
     end
   end
 
@@ -275,61 +275,88 @@ module ltm_solver (
     end
   end
 
-  // w a and w b, two stages
+  // w a and w b, by 4-bit digits of the means, then two rounds of sums
   always_ff @(posedge clk) begin
     if (stage0_valid) begin
-      stage1_w <= stage0_w;
-      stage1_a <= stage0_a;
-      stage1_b <= stage0_b;
-      stage1_wa_lo <= stage0_w * stage0_a[7:0];
-      stage1_wa_hi <= stage0_w * stage0_a[15:8];
-      stage1_wb_lo <= stage0_w * stage0_b[7:0];
-      stage1_wb_hi <= stage0_w * stage0_b[15:8];
+      stage_w[1] <= stage0_w;
+      stage_a[1] <= stage0_a;
+      stage_b[1] <= stage0_b;
+      for (int j = 0; j < 4; j++) begin
+        stage1_wa[j] <= stage0_w * stage0_a[4*j +: 4];
+        stage1_wb[j] <= stage0_w * stage0_b[4*j +: 4];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage1_valid) begin
-      stage2_w <= stage1_w;
-      stage2_a <= stage1_a;
-      stage2_b <= stage1_b;
-      stage2_wa <= {8'd0, stage1_wa_lo} + {stage1_wa_hi, 8'd0};
-      stage2_wb <= {8'd0, stage1_wb_lo} + {stage1_wb_hi, 8'd0};
-    end
-  end
-
-  // w a a and w a b, two stages
-  always_ff @(posedge clk) begin
-    if (stage2_valid) begin
-      stage3_w <= stage2_w;
-      stage3_wa <= stage2_wa;
-      stage3_wb <= stage2_wb;
-      stage3_aa_lo <= stage2_wa * stage2_a[7:0];
-      stage3_aa_hi <= stage2_wa * stage2_a[15:8];
-      stage3_ab_lo <= stage2_wa * stage2_b[7:0];
-      stage3_ab_hi <= stage2_wa * stage2_b[15:8];
+    if (stage_valid[1]) begin
+      stage_w[2] <= stage_w[1];
+      stage_a[2] <= stage_a[1];
+      stage_b[2] <= stage_b[1];
+      for (int j = 0; j < 2; j++) begin
+        stage2_wa[j] <= {4'd0, stage1_wa[2*j]} + {stage1_wa[2*j+1], 4'd0};
+        stage2_wb[j] <= {4'd0, stage1_wb[2*j]} + {stage1_wb[2*j+1], 4'd0};
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage3_valid) begin
-      stage4_w <= stage3_w;
-      stage4_wa <= stage3_wa;
-      stage4_wb <= stage3_wb;
-      stage4_waa <= {8'd0, stage3_aa_lo} + {stage3_aa_hi, 8'd0};
-      stage4_wab <= {8'd0, stage3_ab_lo} + {stage3_ab_hi, 8'd0};
+    if (stage_valid[2]) begin
+      stage_w[3] <= stage_w[2];
+      stage_a[3] <= stage_a[2];
+      stage_b[3] <= stage_b[2];
+      stage3_wa <= {8'd0, stage2_wa[0]} + {stage2_wa[1], 8'd0};
+      stage3_wb <= {8'd0, stage2_wb[0]} + {stage2_wb[1], 8'd0};
     end
   end
 
-  // group sums, handed to the fit engine when all 16 bins are in
+  // w a a and w a b, the same way
+  always_ff @(posedge clk) begin
+    if (stage_valid[3]) begin
+      late_w[4] <= stage_w[3];
+      late_wa[4] <= stage3_wa;
+      late_wb[4] <= stage3_wb;
+      for (int j = 0; j < 4; j++) begin
+        stage4_aa[j] <= stage3_wa * stage_a[3][4*j +: 4];
+        stage4_ab[j] <= stage3_wa * stage_b[3][4*j +: 4];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[4]) begin
+      late_w[5] <= late_w[4];
+      late_wa[5] <= late_wa[4];
+      late_wb[5] <= late_wb[4];
+      for (int j = 0; j < 2; j++) begin
+        stage5_aa[j] <= {4'd0, stage4_aa[2*j]} + {stage4_aa[2*j+1], 4'd0};
+        stage5_ab[j] <= {4'd0, stage4_ab[2*j]} + {stage4_ab[2*j+1], 4'd0};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[5]) begin
+      late_w[6] <= late_w[5];
+      late_wa[6] <= late_wa[5];
+      late_wb[6] <= late_wb[5];
+      stage6_aa <= {8'd0, stage5_aa[0]} + {stage5_aa[1], 8'd0};
+      stage6_ab <= {8'd0, stage5_ab[0]} + {stage5_ab[1], 8'd0};
+    end
+  end
+
+  // group sums, handed to the fit engine when all 16 bins are in, with one
+  // first-bin flag for each sum to keep the fan-out low
   always_ff @(posedge clk) begin
     if (rst) begin
       bins_summed <= 4'd0;
+      sum_first <= '1;
       group_ready <= 1'b0;
     end else begin
-      if (stage4_valid) begin
+      if (stage_valid[6]) begin
         assert (!(group_ready & (bins_summed == 4'd0)));
         bins_summed <= bins_summed + 4'd1;
+        sum_first <= {5{bins_summed == 4'd15}};
         if (bins_summed == 4'd15) begin
           group_ready <= 1'b1;
         end
@@ -340,19 +367,17 @@ module ltm_solver (
     end
   end
 
+  // The first bin of a group restarts the sums, so no clear waits for the hand-over,
+  // and the ridge term enters S_aa and S_ab there.
+  assign lambda = {17'd0, ridge, 20'd0};
+
   always_ff @(posedge clk) begin
-    if (start | fit_start) begin
-      sum_w <= '0;
-      sum_a <= '0;
-      sum_b <= '0;
-      sum_aa <= '0;
-      sum_ab <= '0;
-    end else if (stage4_valid) begin
-      sum_w <= sum_w + {4'd0, stage4_w};
-      sum_a <= sum_a + {4'd0, stage4_wa};
-      sum_b <= sum_b + {4'd0, stage4_wb};
-      sum_aa <= sum_aa + {4'd0, stage4_waa};
-      sum_ab <= sum_ab + {4'd0, stage4_wab};
+    if (stage_valid[6]) begin
+      sum_w <= (sum_first[0] ? 20'd0 : sum_w) + {4'd0, late_w[6]};
+      sum_a <= (sum_first[1] ? 36'd0 : sum_a) + {4'd0, late_wa[6]};
+      sum_b <= (sum_first[2] ? 36'd0 : sum_b) + {4'd0, late_wb[6]};
+      sum_aa <= (sum_first[3] ? lambda : sum_aa) + {5'd0, stage6_aa};
+      sum_ab <= (sum_first[4] ? lambda : sum_ab) + {5'd0, stage6_ab};
     end
   end
 
@@ -379,7 +404,6 @@ module ltm_solver (
   ltm_solver_fit u_fit (
     .clk    (clk),
     .rst    (rst),
-    .ridge  (ridge),
     .start  (fit_start),
     .sum_w  (sum_w),
     .sum_a  (sum_a),
@@ -444,50 +468,82 @@ module ltm_solver (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pick_valid <= 1'b0;
       blend_valid <= 1'b0;
     end else begin
-      blend_valid <= write_active;
+      pick_valid <= write_active;
+      blend_valid <= pick_valid;
     end
   end
 
+  // seam results of the word, weight k of its column
   always_ff @(posedge clk) begin
     if (write_active) begin
-      blend_addr <= {split_lens, write_row, split_column};
-      blend_k <= split_column[2] ? {1'b0, split_column[1:0]} + 3'd1 : 3'd4 - {1'b0, split_column[1:0]};
-      blend_final <= write_last_row & (write_index == 4'd15);
+      pick_addr <= {split_lens, write_row, split_column};
+      pick_lens <= split_lens;
+      pick_k <= split_column[2] ? {1'b0, split_column[1:0]} + 3'd1 : 3'd4 - {1'b0, split_column[1:0]};
+      pick_final <= write_last_row & (write_index == 4'd15);
       for (int ch = 0; ch < 3; ch++) begin
-        logic signed [15:0] lens_gain;
-        logic signed [15:0] lens_offset;
-        if (split_lens) begin
-          lens_gain = half_rne(16'sd12288 - $signed({2'd0, row_gain[split_seam][ch]}));
-          lens_offset = -half_rne(row_offset[split_seam][ch]);
-        end else begin
-          lens_gain = half_rne(16'sd4096 + $signed({2'd0, row_gain[split_seam][ch]}));
-          lens_offset = half_rne(row_offset[split_seam][ch]);
-        end
-        blend_gain[ch] <= 13'(lens_gain - 16'sd4096);
-        blend_offset[ch] <= lens_offset;
+        pick_gain[ch] <= row_gain[split_seam][ch];
+        pick_offset[ch] <= row_offset[split_seam][ch];
       end
     end
   end
 
+  // one copy of k for each product, to keep the fan-out low
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      blend_addr <= pick_addr;
+      blend_final <= pick_final;
+      for (int ch = 0; ch < 3; ch++) begin
+        logic signed [15:0] lens_gain;
+        logic signed [15:0] lens_offset;
+        if (pick_lens) begin
+          lens_gain = half_rne(16'sd12288 - $signed({2'd0, pick_gain[ch]}));
+          lens_offset = -half_rne(pick_offset[ch]);
+        end else begin
+          lens_gain = half_rne(16'sd4096 + $signed({2'd0, pick_gain[ch]}));
+          lens_offset = half_rne(pick_offset[ch]);
+        end
+        blend_gain[ch] <= 13'(lens_gain - 16'sd4096);
+        blend_offset[ch] <= lens_offset;
+        blend_k_gain[ch] <= pick_k;
+        blend_k_offset[ch] <= pick_k;
+      end
+    end
+  end
+
+  // weighted by k, then rounded by a quarter
   always_ff @(posedge clk) begin
     if (rst) begin
+      scale_valid <= 1'b0;
       table_we <= 1'b0;
       done <= 1'b0;
     end else begin
-      table_we <= blend_valid;
-      done <= blend_valid & blend_final;
+      scale_valid <= blend_valid;
+      table_we <= scale_valid;
+      done <= scale_valid & scale_final;
     end
   end
 
   always_ff @(posedge clk) begin
     if (blend_valid) begin
-      table_addr <= blend_addr;
+      scale_addr <= blend_addr;
+      scale_final <= blend_final;
+      for (int ch = 0; ch < 3; ch++) begin
+        scale_gain[ch] <= $signed({1'b0, blend_k_gain[ch]}) * $signed(blend_gain[ch]);
+        scale_offset[ch] <= $signed({1'b0, blend_k_offset[ch]}) * $signed(blend_offset[ch]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scale_valid) begin
+      table_addr <= scale_addr;
       table_wdata <= '0;
       for (int ch = 0; ch < 3; ch++) begin
-        table_wdata[32*ch +: 16] <= 16'(quarter_rne($signed({1'b0, blend_k}) * $signed(blend_gain[ch])) + 19'sd4096);
-        table_wdata[32*ch+16 +: 16] <= 16'(quarter_rne($signed({1'b0, blend_k}) * $signed(blend_offset[ch])));
+        table_wdata[32*ch +: 16] <= 16'(quarter_rne(scale_gain[ch]) + 19'sd4096);
+        table_wdata[32*ch+16 +: 16] <= 16'(quarter_rne(scale_offset[ch]));
       end
     end
   end

@@ -94,22 +94,36 @@ weight of the pairs before it, so the last rows of the tile would decide the
 mean.
 
 We halve with rounding to odd rather than to nearest even because it needs
-no carry, and the update then fits one cycle (see Timing). Both are free of
-bias. The exponent never passes 10, because a sum only halves after it has
-reached 2^21 - 2^12 at the current scale and the true sum stays below 2^30.
+no carry, so the halving fits the first stage of the update (see Timing).
+Both are free of bias. The exponent never passes 10, because a sum only
+halves after it has reached 2^21 - 2^12 at the current scale and the true
+sum stays below 2^30.
 
 Pipeline and port
 ~~~~~~~~~~~~~~~~~
 
-The macros alternate: even cycles read, odd cycles write, three cycles from
+The macros alternate: even cycles read, odd cycles write, five cycles from
 the read to the write. Even and odd count from the end of reset. A pair
-accepted in cycle ``t`` is read in the first even cycle from ``t + 2`` on,
-its word is captured from the macro the cycle after,
-the next cycle computes the new word, and the odd cycle after that writes
-it. Pairs come at most every two cycles, so the pair behind can read its bin
-before that write lands. Its bin is compared in the read cycle with the pair
-in the update stage, and on a hit the update takes the word still held in
-the write data register instead of the captured one.
+accepted in cycle ``t`` is read in the first even cycle ``r`` from ``t + 2``
+on, and its word is captured from the macro in ``r + 1``. The update takes
+two cycles, ``r + 2`` and ``r + 3``, and leaves the new word in the write
+data register, and the macro writes it in ``r + 5``.
+
+Pairs come at most every two cycles, so the two pairs ahead may still be
+writing the bin that a pair reads. Its bin is compared in the read cycle with
+the pair in the update stage (written at ``r + 3``) and with the pair in the
+write stage (written at ``r + 1``). On a hit the first update stage takes the
+newest of their words instead of the captured one:
+
+==========================  ==========================================
+hit                         word taken in ``r + 2``
+==========================  ==========================================
+pair one ahead              write data register
+pair two ahead only         write data register when no pair was one
+                            ahead, else the copy of the previous
+                            write data
+none                        the captured word
+==========================  ==========================================
 
 ``ovl_in_tready`` is a register. It is low
 
@@ -148,7 +162,7 @@ those loaded at the gate that swapped the waiting set. It handles the 96 seam
 tile and channel groups in row order (tile row ``r`` = 0 to 15, then macro
 ``m`` = 0 to 5), each group being the 16 bins of macro ``m`` at addresses
 ``r x 16`` to ``r x 16 + 15``. A group is read in four batches of four bins.
-A batch takes 20 cycles: four reads, four clearing writes of the same words
+A batch takes 21 cycles: four reads, four clearing writes of the same words
 and the divisions. Four divider lanes turn the bins into weights and means,
 a product pipeline forms ``w a``, ``w b``, ``w a a`` and ``w a b``, and the
 group sums go to the fit engine while the next group is read. When the six
@@ -156,11 +170,18 @@ fits of a tile row (three channels of seam 0 and seam 1) are in, the row's
 16 table words are written. The histogram is released after the last batch,
 and ``set_ready`` rises after the last table word.
 
-A whole solve takes 7,788 cycles from the start to ``set_ready`` in the
-forward testbench case, of which 7,682 pass before the overlap port reopens.
+A whole solve takes 8,178 cycles from the start to ``set_ready`` in the
+forward testbench case, of which 8,066 pass before the overlap port reopens.
 The limit is 10,000.
 The schedule does not depend on the data, except that a fit of an empty
-group takes two cycles instead of about 57.
+group takes two cycles instead of at most 79.
+
+A group's sums wait in the accumulators until the fit engine takes them, and
+the next group's first bin overwrites them. The sequencer does not start a
+group while the one before the last still waits, but it relies on a fit being
+shorter than a group (84 cycles) by enough to absorb the 16 cycles in which
+the table writer holds the fit engine once per tile row. A longer fit or a
+shorter batch fails the assertion on the sums.
 
 Bin statistics
 ~~~~~~~~~~~~~~
@@ -177,7 +198,8 @@ An empty bin gives ``w = a = b = 0``. The group sums are
   ``Sw = sum w``, ``Sa = sum w a``, ``Sb = sum w b``,
   ``Saa = sum w a a``, ``Sab = sum w a b``
 
-all exact integers (``a`` and ``b`` in units of 1/16).
+all exact integers (``a`` and ``b`` in units of 1/16). The ridge term of the
+fit is added to ``Saa`` and ``Sab`` with the first bin of the group.
 
 Fit
 ~~~
@@ -310,36 +332,53 @@ Timing
 ------
 
 Every histogram macro input comes from a register, and read data goes into a
-capture register per macro. The bin update is the longest path of the
-histogram: the one-hot word select, the halving test, the dither shift and
-the 21-bit add. Both outcomes of the halving test are built side by side and
-the dithered step is split into the shifted value and a carry, so the add
-starts as soon as the exponent is known. Each channel has its own select
-registers to keep their fan-out at 64.
+capture register per macro. The bin update is split in two stages. The first
+picks the word, decides the halving and scales both values by the exponent
+into an integer step and a 16-bit fraction, for both outcomes of the halving
+test side by side. The second adds the dither carry, which is the carry out of
+the fraction plus the reversed count, and the step to each sum. Each channel
+has its own select registers to keep their fan-out at 64.
 
-The fit engine works two multiplier bits a cycle. The partial product is
-registered before it is added into the 76-bit accumulator, and each division
-takes one quotient bit a cycle. Products of the bin pipeline take two stages
-each (16 x 8 and 32 x 8 partial products, then their sum), and the group sums
-are added in a stage of their own.
+Products of the bin pipeline are built from 4-bit digits of the means: one
+stage of 16 x 4 (or 32 x 4) partial products, then two stages of sums, for
+``w a`` and for ``w a a``. The group sums are added in a stage of their own,
+and the first bin of a group loads the accumulators instead of adding, so no
+clear waits for the hand-over. Each sum has its own first-bin flag. The
+writer picks the seam results of a word in one stage, splits them between the
+lenses in the next, weights them by ``k`` in a third and rounds in a fourth,
+with a copy of ``k`` for each product.
 
-A unit synthesis at the SS corner, with the macro libraries and a 680 ps
-clock, gave the following estimate (before placement and repair):
+The fit engine takes two multiplier bits a cycle by selecting the multiplicand,
+twice it or its triple, with no adder before the partial product register. The
+triple of ``Saa + L`` and ``Sab + L`` is formed in the cycle after the start,
+and those of ``-Sa`` and ``-Sb`` while the first product runs. A partial
+product is added in the cycle after it is made, whatever the state, so the
+accumulator adders are selected by a flop rather than by the state decode.
+The tests of the gain and of the offset range are registered in a cycle of
+their own before they steer the state. Each division takes one quotient bit
+a cycle.
 
-======================================  ===================
-figure                                  value
-======================================  ===================
-cells                                   21,923
-registers                               3,681
-cell area                               9,885 um^2
-registers behind clock gates            3,489 (94.8%)
-worst internal path                     -9 ps (bin update)
-======================================  ===================
+Synthesis of the unit alone (680 ps, 20.4 ps uncertainty, overlap port half a
+cycle) gave the following estimate. The last row comes from the same
+synthesis with a 480 ps clock.
 
-The runs before it, with small changes elsewhere, put the fit division, the
-blend and the 32 x 8 product between -17 and -20 ps, so every path within
-about 20 ps of the clock has to be taken as open. The table read port is left
-out because its budget belongs to the reader.
+======================================  ==============  ==============
+figure                                  before          after
+======================================  ==============  ==============
+cells                                   22,487          22,985
+registers                               3,681           5,389
+cell area                               9,942 um^2      10,343 um^2
+registers behind clock gates            3,489 (94.8%)   5,179 (96.1%)
+internal paths, clock 480 ps            -81 ps          -21 ps
+======================================  ==============  ==============
+
+At 680 ps the estimate puts every internal path within about 20 ps of the
+clock before and after the change, because synthesis gives back any surplus
+as smaller cells. The depth shows at a clock that is out of reach. At 480 ps
+the worst internal paths before the change were the bin update and the
+``w a a`` products, at -81 ps, and after it the fit accumulator and the
+32 x 4 products, at -21 ps. The table read port is left out because its budget
+belongs to the reader.
 
 Verification
 ------------
@@ -377,15 +416,16 @@ then each of the 15 model checks and 59 testbench checks once with a wrong
 expectation (each of those runs failed, as it must). It also builds a copy
 of the histogram whose ready flop is cleared by ``rst`` alone, and that
 copy failed ``reset_mid_ready_low`` as it must. Nothing was skipped. The
-four-state simulator was not run for this result.
+four-state simulator ran the eight cases once each, without the wrong
+expectations.
 
 Known limits
 ------------
 
-* Internal paths miss the clock by up to 20 ps in the synthesis
-  estimate. Each can take one more register stage without changing the
-  schedule by more than a few cycles a group.
-* The unit is larger than planned (about 21,900 cells against 12,000),
+* Synthesis at 680 ps trades the depth that the stages gained for area, so
+  the gain only reaches the layout if synthesis aims at a clock that leaves
+  room for it.
+* The unit is larger than planned (about 23,000 cells against 12,000),
   mainly through the 76-bit fit engine, the four divider lanes and the
   product pipeline.
 * The schedule reads one group at a time, so the overlap port stays low for
