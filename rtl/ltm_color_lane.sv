@@ -6,7 +6,7 @@ module ltm_color_lane (
   input  logic                 clk,
   input  logic [8:1]           valid,
   input  logic [35:0]          pixel,
-  input  logic [2:0][9:0]      weight,
+  input  logic [5:0][9:0]      weight,
   input  logic [5:0][16:0]     param_diff,
   input  logic [5:0][16:0]     param_base,
   output logic [35:0]          rgb,
@@ -54,9 +54,11 @@ module ltm_color_lane (
     logic [11:0]        value;
     logic [15:0]        gain;
     logic [15:0]        offset;
-    logic [19:0]        product_high;
-    logic [19:0]        product_low;
-    logic [15:0]        offset_5;
+    logic [17:0][30:0]  rows;
+    logic [30:0]        sum_next;
+    logic [30:0]        carry_next;
+    logic [30:0]        product_sum;
+    logic [30:7]        product_carry;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [30:0]        biased_next;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -69,16 +71,32 @@ module ltm_color_lane (
     assign gain = param[2*c];
     assign offset = param[2*c+1];
 
-    // p x gain in two halves, the rounding half riding on the low one
+    // p x gain + offset x 256 + 2048 in carry-save form, the carry chain in the next stage
+    for (genvar j = 0; j < 16; j++) begin : g_row
+      assign rows[j] = gain[j] ? (31'(value) << j) : 31'd0;
+    end
+    assign rows[16] = 31'($signed(offset)) << 8;
+    assign rows[17] = 31'd2048;
+
+    ltm_carry_save #(
+      .ROWS  (18),
+      .WIDTH (31)
+    ) u_product (
+      .rows  (rows),
+      .sum   (sum_next),
+      .carry (carry_next)
+    );
+
+    // The seven low bits of the carry word are zero for every input, so they are not kept.
     always_ff @(posedge clk) begin
       if (valid[4]) begin
-        product_high <= 20'(value) * 20'(gain[15:8]);
-        product_low <= 20'(value) * 20'(gain[7:0]) + 20'd2048;
-        offset_5 <= offset;
+        product_sum <= sum_next;
+        product_carry <= carry_next[30:7];
+        assert (carry_next[6:0] == 7'd0);
       end
     end
 
-    assign biased_next = ((31'(product_high) + 31'($signed(offset_5))) << 8) + 31'(product_low);
+    assign biased_next = product_sum + {product_carry, 7'd0};
 
     always_ff @(posedge clk) begin
       if (valid[5]) begin

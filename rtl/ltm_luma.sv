@@ -10,34 +10,52 @@ module ltm_luma (
 
   import ltm_pkg::*;
 
-  logic [11:0] red;
-  logic [11:0] green;
-  logic [11:0] blue;
+  logic [19:0] red;
+  logic [19:0] green;
+  logic [19:0] blue;
 
-  assign red = rgb[11:0];
-  assign green = rgb[23:12];
-  assign blue = rgb[35:24];
+  assign red = 20'(rgb[11:0]);
+  assign green = 20'(rgb[23:12]);
+  assign blue = 20'(rgb[35:24]);
 
-  // weighted channels: 77 = 64+8+4+1, 150 = 128+16+4+2, 29 = 16+8+4+1
-  logic [18:0] red_term_next;
-  logic [19:0] green_term_next;
-  logic [16:0] blue_term_next;
-  logic [18:0] red_term;
-  logic [19:0] green_term;
-  logic [16:0] blue_term;
-  logic [35:0] rgb_term;
+  // weighted channels: 77 = 64+8+4+1, 150 = 128+16+4+2, 29 = 16+8+4+1, with the rounding half
+  logic [12:0][19:0] rows;
+  logic [19:0]       sum_next;
+  logic [19:0]       carry_next;
+  logic [19:0]       term_sum;
+  logic [19:2]       term_carry;
+  logic [35:0]       rgb_term;
 
-  // the rounding half rides on the red term
-  assign red_term_next = (19'(red) << 6) + (19'(red) << 3) + (19'(red) << 2) + 19'(red) + 19'd128;
-  assign green_term_next = (20'(green) << 7) + (20'(green) << 4) + (20'(green) << 2) + (20'(green) << 1);
-  assign blue_term_next = (17'(blue) << 4) + (17'(blue) << 3) + (17'(blue) << 2) + 17'(blue);
+  assign rows[0] = red << 6;
+  assign rows[1] = red << 3;
+  assign rows[2] = red << 2;
+  assign rows[3] = red;
+  assign rows[4] = green << 7;
+  assign rows[5] = green << 4;
+  assign rows[6] = green << 2;
+  assign rows[7] = green << 1;
+  assign rows[8] = blue << 4;
+  assign rows[9] = blue << 3;
+  assign rows[10] = blue << 2;
+  assign rows[11] = blue;
+  assign rows[12] = 20'd128;
 
+  ltm_carry_save #(
+    .ROWS  (13),
+    .WIDTH (20)
+  ) u_terms (
+    .rows  (rows),
+    .sum   (sum_next),
+    .carry (carry_next)
+  );
+
+  // The two low bits of the carry word are zero for every input, so they are not kept.
   always_ff @(posedge clk) begin
     if (term_en) begin
-      red_term <= red_term_next;
-      green_term <= green_term_next;
-      blue_term <= blue_term_next;
+      term_sum <= sum_next;
+      term_carry <= carry_next[19:2];
       rgb_term <= rgb;
+      assert (carry_next[1:0] == 2'd0);
     end
   end
 
@@ -47,7 +65,7 @@ module ltm_luma (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        tie;
 
-  assign biased = 20'(red_term) + green_term + 20'(blue_term);
+  assign biased = term_sum + {term_carry, 2'd0};
   assign tie = (biased[7:0] == 8'd0);
 
   always_ff @(posedge clk) begin

@@ -54,7 +54,7 @@ module ltm_pix_front #(
   logic                  stage_eol;
   logic                  stage_eof;
   logic [36*LANES-1:0]   stage_pixel;
-  logic [LANES-1:0][2:0][9:0] stage_weight;
+  logic [LANES-1:0][5:0][9:0] stage_weight;
 
   ltm_pix_in #(
     .LANES (LANES)
@@ -152,7 +152,9 @@ module ltm_pix_front #(
         cut[s] <= cut[s-1];
       end
     end
+  end
 
+  for (genvar s = 2; s <= 8; s++) begin : g_flags
     always_ff @(posedge clk) begin
       if (valid[s-1]) begin
         sof[s] <= sof[s-1];
@@ -162,10 +164,23 @@ module ltm_pix_front #(
     end
   end
 
+  // The output flags are cleared in empty cycles, so the ports see flops alone.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sof[9] <= 1'b0;
+      eol[9] <= 1'b0;
+      eof[9] <= 1'b0;
+    end else begin
+      sof[9] <= valid[8] & sof[8];
+      eol[9] <= valid[8] & eol[8];
+      eof[9] <= valid[8] & eof[8];
+    end
+  end
+
   assign cl_valid = valid[9];
-  assign cl_sof = valid[9] & sof[9];
-  assign cl_eol = valid[9] & eol[9];
-  assign cl_eof = valid[9] & eof[9];
+  assign cl_sof = sof[9];
+  assign cl_eol = eol[9];
+  assign cl_eof = eof[9];
   assign cl_cut = cut[9];
 
   // left columns of the interval, shared by the lanes until the final add

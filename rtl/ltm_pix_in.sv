@@ -41,7 +41,7 @@ module ltm_pix_in #(
   output logic                      stage_eol,
   output logic                      stage_eof,
   output logic [36*LANES-1:0]       stage_pixel,
-  output logic [LANES-1:0][2:0][9:0] stage_weight
+  output logic [LANES-1:0][5:0][9:0] stage_weight
 );
 
   import ltm_pkg::*;
@@ -252,11 +252,16 @@ module ltm_pix_in #(
     end
   end
 
-  // cell_w x RECIP_TILE_W by shift and add, while the cache fills
+  // cell_w x RECIP_TILE_W by shift and add, while the cache fills. The partial product
+  // shifts right past the multiplicand, so each step is an 18-bit add.
   logic [1:0]        half_phase;
-  logic [ACC_W-1:0]  half_multiplicand;
+  logic [17:0]       half_multiplicand;
   logic [9:0]        half_multiplier;
-  logic [ACC_W-1:0]  half_product;
+  logic [3:0]        half_step;
+  logic [17:0]       half_high;
+  logic [9:0]        half_low;
+  logic [18:0]       half_partial;
+  logic [27:0]       half_product;
 
   localparam logic [1:0] HALF_IDLE = 2'd0;
   localparam logic [1:0] HALF_MULTIPLY = 2'd1;
@@ -270,7 +275,7 @@ module ltm_pix_in #(
       half_phase <= HALF_MULTIPLY;
       coords_ready <= 1'b0;
     end else if (half_phase == HALF_MULTIPLY) begin
-      if (half_multiplier == 10'd0) begin
+      if (half_step == 4'd9) begin
         half_phase <= HALF_ADD;
       end
     end else if (half_phase == HALF_ADD) begin
@@ -279,24 +284,28 @@ module ltm_pix_in #(
     end
   end
 
+  assign half_partial = 19'(half_high) + (half_multiplier[0] ? 19'(half_multiplicand) : 19'd0);
+  assign half_product = {half_high, half_low};
+
   always_ff @(posedge clk) begin
     if (fill_start) begin
-      half_multiplicand <= ACC_W'(cfg.recip_tile_w);
+      half_multiplicand <= cfg.recip_tile_w;
       half_multiplier <= cfg.cell_w;
-      half_product <= '0;
+      half_step <= '0;
+      half_high <= '0;
+      half_low <= '0;
     end else if (half_phase == HALF_MULTIPLY) begin
-      half_multiplicand <= half_multiplicand << 1;
       half_multiplier <= half_multiplier >> 1;
-      if (half_multiplier[0]) begin
-        half_product <= half_product + half_multiplicand;
-      end
+      half_step <= half_step + 4'd1;
+      half_high <= half_partial[18:1];
+      half_low <= {half_partial[0], half_low[9:1]};
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_half
     always_ff @(posedge clk) begin
       if (half_phase == HALF_ADD) begin
-        weight_half[l] <= weight_base[l] + half_product;
+        weight_half[l] <= weight_base[l] + ACC_W'(half_product);
       end
     end
   end
@@ -385,7 +394,7 @@ module ltm_pix_in #(
   always_ff @(posedge clk) begin
     if (load) begin
       for (int l = 0; l < LANES; l++) begin
-        stage_weight[l] <= {3{weight[l]}};
+        stage_weight[l] <= {6{weight[l]}};
       end
       stage_sof <= first_beat;
       stage_eol <= line_end;

@@ -62,10 +62,12 @@ module ltm_table_cache #(
   logic [9:0] line_last;
   logic [9:0] row_first;
   logic [9:0] row_restart;
+  logic [19:0] row_step;
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
       line_last <= cfg.row_h - 10'd1;
+      row_step <= cfg.recip_row_h;
       row_first <= {1'b0, cfg.row_h[9:1]};
       row_restart <= {1'b0, cfg.row_h[9:1]} - 10'd1;
     end
@@ -243,7 +245,7 @@ module ltm_table_cache #(
         if (walk_line_in_row == row_restart) begin
           walk_accum <= ACC_W'(512);
         end else begin
-          walk_accum <= walk_accum + ACC_W'(cfg.recip_row_h);
+          walk_accum <= walk_accum + ACC_W'(row_step);
         end
       end
     end
@@ -343,13 +345,11 @@ module ltm_table_cache #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   // blend stage 1: difference of the two rows
-  logic [95:0]      row_0_word;
-  logic [95:0]      row_1_word;
   logic [5:0][16:0] blend_diff;
   logic [5:0][16:0] blend_base_1;
   logic [5:0][16:0] blend_base_2;
   logic [5:0][16:0] blend_base_3;
-  logic [2:0][9:0]  blend_weight;
+  logic [5:0][9:0]  blend_weight;
   logic             data_1;
   logic             blend_valid_1;
   logic             blend_valid_2;
@@ -363,8 +363,15 @@ module ltm_table_cache #(
   logic [1:0]       blend_role_3;
   logic [1:0]       blend_role_4;
 
-  assign row_0_word = tab_valid ? word_first : UNITY_WORD;
-  assign row_1_word = tab_valid ? word_second : UNITY_WORD;
+  // The table set only changes before fill_start, and its first word arrives three cycles
+  // later, so a registered copy of tab_valid is exact. Unity is put in after the subtractor,
+  // where the select of that wide multiplexer has the whole cycle.
+  logic table_valid;
+
+  always_ff @(posedge clk) begin
+    table_valid <= tab_valid;
+  end
+
   assign data_1 = token_1 & (role_1 != ROLE_HOLD);
 
   for (genvar p = 0; p < 6; p++) begin : g_blend
@@ -372,20 +379,20 @@ module ltm_table_cache #(
     logic [16:0] value_1;
 
     // even parameters are gains (unsigned), odd ones offsets (signed)
-    assign value_0 = {(p % 2 == 1) & row_0_word[16*p+15], row_0_word[16*p +: 16]};
-    assign value_1 = {(p % 2 == 1) & row_1_word[16*p+15], row_1_word[16*p +: 16]};
+    assign value_0 = {(p % 2 == 1) & word_first[16*p+15], word_first[16*p +: 16]};
+    assign value_1 = {(p % 2 == 1) & word_second[16*p+15], word_second[16*p +: 16]};
 
     always_ff @(posedge clk) begin
       if (data_1) begin
-        blend_diff[p] <= value_1 - value_0;
-        blend_base_1[p] <= value_0;
+        blend_diff[p] <= table_valid ? value_1 - value_0 : 17'd0;
+        blend_base_1[p] <= table_valid ? value_0 : {1'b0, UNITY_WORD[16*p +: 16]};
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (data_1) begin
-      blend_weight <= {3{weight_1}};
+      blend_weight <= {6{weight_1}};
     end
     if (data_2) begin
       blend_base_2 <= blend_base_1;

@@ -26,6 +26,7 @@ module                 work
 ``ltm_param_lerp``     the three-stage interpolation of six parameters, used by the cache
                        and the lanes
 ``ltm_luma``           the two luma stages of a lane
+``ltm_carry_save``     reduction of many addends to a sum word and a carry word
 =====================  ====================================================================
 
 Ports
@@ -73,8 +74,8 @@ port                    dir    width             use
 ``pix_in_tready`` is a flop with no logic after it, and every other output
 depends on registers only (``beat_in`` through ``pix_credit``, itself a
 register of the back). No port input reaches ``pix_in_tready`` or
-``sof_pending`` in the same cycle. The three flags of ``cl_*`` are forced low when
-``cl_valid`` is low.
+``sof_pending`` in the same cycle. The three flags of ``cl_*`` are registers that are
+low in every cycle in which ``cl_valid`` is low.
 
 Input buffer
 ------------
@@ -266,12 +267,16 @@ cycle  work
 1      macro reads row ``r0``, row ``r1`` issued
 2      row ``r0`` captured from ``tab_rd_data``, macro reads row ``r1``
 3      row ``r1`` captured
-4      difference of the rows, unity gain and zero offset when ``tab_valid`` is 0
-5      partial products with ``fy``
-6      join, rounding bias and tie flag
+4      difference of the rows, unity gain and zero offset when ``tab_valid`` was 0
+5      product with ``fy`` and the rounding half, as a sum word and a carry word
+6      sum + carry, tie flag
 7      blended column ``P``
 8      pair former writes the queue entry, which can be taken from cycle 9
 =====  ======================================================================
+
+The cache uses its own register copy of ``tab_valid``, one cycle behind the
+port. That copy is exact for every read, because the set only changes before
+``fill_start`` and the first word arrives three cycles after it.
 
 The walker starts a new entry only while fewer than four entries are
 issued and not yet taken. At the smallest geometry (``cell_w`` = 8, two
@@ -298,17 +303,17 @@ Color lanes
 =====  ==========================================================================
 stage  work
 =====  ==========================================================================
-1      input register: pixels, three copies of each lane's ``fx``, frame flags;
+1      input register: pixels, six copies of each lane's ``fx``, frame flags;
        the interval entry (shared by the lanes), held until ``beat_in``
-2      difference x ``fx[9:5]`` and difference x ``fx[4:0]`` + 512, six parameters
-3      join, register bits [27:10] and the tie flag
+2      difference x ``fx`` + 512, six parameters, as a sum word and a carry word
+3      sum + carry, register bits [27:10] and the tie flag
 4      left column + rounded product, six parameters
-5      ``p`` x ``gain[15:8]`` and ``p`` x ``gain[7:0]`` + 2048, per channel
-6      (high product + offset) x 256 + low product, register bits [30:12] and the
-       tie flag
+5      ``p`` x ``gain`` + 256 x ``offset`` + 2048 per channel, kept as a sum word and
+       a carry word
+6      sum + carry, register bits [30:12] and the tie flag
 7      round half to even, saturate to 0 to 4095
-8      77 R + 128, 150 G and 29 B as shift-and-add trees
-9      sum, round half to even, ``cl_*`` registered
+8      77 R + 150 G + 29 B + 128, kept as a sum word and a carry word
+9      sum + carry, round half to even, ``cl_*`` registered
 =====  ==========================================================================
 
 Every rounding in the unit adds half an LSB early and detects a tie by zero
@@ -316,8 +321,20 @@ low bits after the add. It then clears the lowest bit of the quotient, which
 gives ``rne`` exactly for positive and negative values. Each register of
 stage ``n`` is enabled by the valid bit of stage ``n`` - 1 (for stage 2,
 ``beat_in``), so the operands
-of every multiplier and wide adder hold still in empty stages. The copies of
-``fx`` each drive one channel's gain and offset, to keep their fan-out low.
+of every multiplier and wide adder hold still in empty stages.
+
+The interpolation products, the gain product and the luma sum end their
+stage in carry-save form. Their rows go through levels of full adders
+(``ltm_carry_save``) down to a sum word and a carry word, and the carry chain
+of the final add is left to the next stage. The interpolation has ten rows of
+the difference, the gain 16 rows of ``p`` and a row of 256 x ``offset``, and
+the luma 12 shifted channels, each with the rounding half as a constant row.
+The words wrap at 28, 31 and 20 bits, which is exact because the true sums
+fit in those widths. In the interpolation the sign bit of every row is
+inverted and -1023 x 2^16 is added to the constant row, so the rows
+need no sign extension. Each parameter has its own copy of ``fx``, and the
+cache keeps six copies of its row weight, so each weight bit drives the rows
+of one parameter only.
 
 Beat stream
 -----------
