@@ -19,8 +19,10 @@ set_dont_use {
   SDF*_ASAP7_75t_* DHL*_ASAP7_75t_* DLL*_ASAP7_75t_*
 }
 
-# Leakier twins count as larger, which keeps the SLVT share low
-set_layout_estimate -figures {leak_price 0.25}
+# Leakier twins count as larger, which keeps the SLVT share low. The aim
+# keeps 9% of the period free, about what the clock tree's derates, the wires
+# and legalization cost after placement (run r07 lost 55 to 60 ps there).
+set_layout_estimate -figures {leak_price 0.25 aim 0.91}
 
 # Registers pair by name with the RTL
 set_register_policy keep
