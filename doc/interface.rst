@@ -184,7 +184,7 @@ whatever ``pix_in_tlast`` said. Dropped beats produce nothing. A cut frame
 ends after its last taken beat, without ``pix_out_tlast`` unless that beat
 ended a line.
 
-Behind the input buffer the pipeline never stalls. The output FIFO holds 18
+Behind the input buffer the pipeline never stalls. The output FIFO holds 19
 beats, and a beat leaves the input buffer only when the FIFO will have room
 for it, so ``pix_out_tready`` held low eventually fills the buffer's two
 entries and holds ``pix_in_tready`` low. With ``pix_out_tready`` high the

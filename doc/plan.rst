@@ -123,7 +123,7 @@ stages  work                                                                unit
 1       luma bin and weight, choice of gain column                          slice
 4       gain interpolation in x for both luma neighbours, then in luma      slice
 2       gain product (12 x 16), rounding and saturation                     slice
-1       output FIFO, bypassed while empty                                   output
+1       output register, loaded from the skid or straight from the slice   output
 ======  ==================================================================  ========
 
 The front has 9 stages and the slice 7, and with the FIFO's one that is 17
@@ -134,9 +134,12 @@ next line are loaded into a second set of column registers during the
 current line. Lines can therefore follow each other back to back.
 
 The FIFO must hold every beat that can be in flight behind it when the
-encoder stops. That is one beat for each of the 16 stages ahead of it plus
-one for the cycle that the registered credit lags, so it holds at least 17
-beats of 74 bits (72 data bits, ``tlast`` and ``tuser``). While
+encoder stops. That is one beat for each of the 16 stages ahead of it, one
+for the output register and one for the cycle that the registered credit
+lags, 18 in all. We give it 19 beats of 74 bits (72 data bits, ``tlast``
+and ``tuser``), a 17-beat store and a two-entry skid, so that a front one
+stage longer would still fit. ``pix_out_tready`` only picks between two
+candidates prepared from registers, so it reaches no clock gate. While
 ``pix_out_tready`` stays high the FIFO stays empty and ``pix_credit`` stays
 1, so two pixels per clock are sustained.
 

@@ -31,7 +31,6 @@ module ltm_gain_cache (
 
   localparam int QUEUE_DEPTH = 3;
   localparam int HALF_BINS = LUMA_BINS / 2;
-  localparam int ACC_W = 29;
   localparam logic [1:0] ZONE_TOP = 2'd0;
   localparam logic [1:0] ZONE_INTERVAL = 2'd1;
   localparam logic [1:0] ZONE_BOTTOM = 2'd2;
@@ -56,15 +55,23 @@ module ltm_gain_cache (
   logic [1:0]  row_zone;
   logic [9:0]  row_offset;
   logic [3:0]  row_interval;
-  logic [ACC_W-1:0] row_acc;
   logic        line_done;
   logic        row_step;
   logic        row_interval_end;
 
   assign issue = fetch_active & !frame_cut & !request_valid & (issued != 2'(QUEUE_DEPTH));
   assign line_done = issue & (fetch_column == 5'd31);
-  assign row_step = row_offset + 10'd1 == {1'b0, cfg.row_h[9:1]};
-  assign row_interval_end = row_offset + 10'd1 == cfg.row_h;
+  // The row height is copied at fill_start, so that the shadow register stays off the row update.
+  logic [9:0] row_height;
+
+  always_ff @(posedge clk) begin
+    if (fill_start) begin
+      row_height <= cfg.row_h;
+    end
+  end
+
+  assign row_step = row_offset + 10'd1 == {1'b0, row_height[9:1]};
+  assign row_interval_end = row_offset + 10'd1 == row_height;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -118,33 +125,45 @@ module ltm_gain_cache (
     end
   end
 
-  // Row weight accumulator, offset x RECIP_ROW_H + 512, so that rounding needs no adder.
-  logic row_restart;
+  // Row weight accumulator, offset x RECIP_ROW_H + 512, so that rounding needs no adder. The sum
+  // only grows within an interval, so we keep its low 20 bits and a sticky flag for anything above,
+  // which clamps the weight. The reciprocal is copied at fill_start like the row height.
+  logic [19:0] row_step_size;
+  logic [19:0] row_acc;
+  logic        row_acc_over;
+  logic        row_restart;
+  logic [20:0] row_acc_next;
+
+  always_ff @(posedge clk) begin
+    if (fill_start) begin
+      row_step_size <= cfg.recip_row_h;
+    end
+  end
 
   assign row_restart = (row_zone == ZONE_TOP & row_step) | (row_zone == ZONE_INTERVAL & row_interval_end);
+  assign row_acc_next = {1'b0, row_acc} + {1'b0, row_step_size};
 
   always_ff @(posedge clk) begin
     if (line_done) begin
-      row_acc <= row_restart ? ACC_W'(512) : row_acc + ACC_W'(cfg.recip_row_h);
+      row_acc <= row_restart ? 20'd512 : row_acc_next[19:0];
+      row_acc_over <= !row_restart & (row_acc_over | row_acc_next[20]);
     end
   end
 
   // row weight
-  logic [18:0] row_acc_high;
-  logic [18:0] row_rounded;
-  logic [9:0]  row_weight;
-  logic [3:0]  row_first;
+  logic [9:0] row_rounded;
+  logic [9:0] row_weight;
+  logic [3:0] row_first;
 
-  assign row_acc_high = row_acc[ACC_W-1:10];
-  assign row_rounded = {row_acc_high[18:1], row_acc_high[0] & (row_acc[9:0] != 10'd0)};
+  assign row_rounded = {row_acc[19:11], row_acc[10] & (row_acc[9:0] != 10'd0)};
 
   always_comb begin
     if (row_zone != ZONE_INTERVAL) begin
       row_weight = 10'd0;
-    end else if (row_rounded[18:10] != 9'd0) begin
+    end else if (row_acc_over) begin
       row_weight = 10'd1023;
     end else begin
-      row_weight = row_rounded[9:0];
+      row_weight = row_rounded;
     end
   end
 
@@ -223,7 +242,9 @@ module ltm_gain_cache (
 
   // Row blend, four bins a cycle: the lower bins in the cycle after the capture and the upper
   // bins in the next one. Reads are issued at most every other cycle, so the halves never meet.
+  // Each bin has its own copy of the half select, which keeps its fan-out into the rows low.
   logic                             capture_upper;
+  logic [HALF_BINS-1:0]             select_upper;
   logic                             blend_mid_valid;
   logic                             blend_mid_upper;
   logic                             blend_valid;
@@ -235,12 +256,14 @@ module ltm_gain_cache (
   always_ff @(posedge clk) begin
     if (rst | fill_start) begin
       capture_upper <= 1'b0;
+      select_upper <= '0;
       blend_mid_valid <= 1'b0;
       blend_mid_upper <= 1'b0;
       blend_valid <= 1'b0;
       blend_upper <= 1'b0;
     end else begin
       capture_upper <= capture_valid;
+      select_upper <= {HALF_BINS{capture_valid}};
       blend_mid_valid <= capture_valid | capture_upper;
       blend_mid_upper <= capture_upper;
       blend_valid <= blend_mid_valid;
@@ -249,8 +272,8 @@ module ltm_gain_cache (
   end
 
   for (genvar z = 0; z < HALF_BINS; z++) begin : g_bin
-    assign blend_first[z] = capture_upper ? capture_first[16*(z+HALF_BINS) +: 16] : capture_first[16*z +: 16];
-    assign blend_second[z] = capture_upper ? capture_second[16*(z+HALF_BINS) +: 16] : capture_second[16*z +: 16];
+    assign blend_first[z] = select_upper[z] ? capture_first[16*(z+HALF_BINS) +: 16] : capture_first[16*z +: 16];
+    assign blend_second[z] = select_upper[z] ? capture_second[16*(z+HALF_BINS) +: 16] : capture_second[16*z +: 16];
 
     ltm_slice_lerp u_blend (
       .clk       (clk),

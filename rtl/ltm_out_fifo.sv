@@ -1,10 +1,13 @@
 // Output skid FIFO and pixel credits
-// The output register is the FIFO head and takes a beat straight from the slice when the store is
-// empty. The credit counter holds every beat accepted at the input and not yet sent, so the
-// registered credit never admits more beats than the head and the store can hold.
+// Beats from the slice go into a two-entry skid, straight when the store behind it is empty and
+// through the store otherwise. The skid takes a beat only when it held at most one at the start of
+// the cycle, so every load and store enable comes from registers and in_valid. out_ready reaches
+// only the output register's last multiplexer, the skid read pointer and the counters. The credit
+// counter holds every beat accepted at the input and not yet sent, so the registered credit never
+// admits more beats than the skid and the store can hold.
 module ltm_out_fifo #(
   parameter int WIDTH = 74,
-  parameter int DEPTH = 18
+  parameter int DEPTH = 19
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -20,44 +23,31 @@ module ltm_out_fifo #(
 
   import ltm_pkg::*;
 
-  localparam int STORE = DEPTH - 1;
+  localparam int STORE = DEPTH - 2;
   localparam int INDEX_W = $clog2(STORE);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
-  // head and store control
-  logic               pop;
-  logic               head_free;
+  // skid and store control, all from registers and in_valid
+  logic [1:0]         skid_count;
+  logic               skid_room;
   logic               store_empty;
   logic               take_store;
   logic               bypass;
+  logic               skid_load;
   logic               store_write;
   logic [INDEX_W-1:0] write_index;
   logic [INDEX_W-1:0] read_index;
   logic [COUNT_W-1:0] store_count;
   logic [WIDTH-1:0]   store [STORE];
+  logic [WIDTH-1:0]   skid_in;
 
-  assign pop = out_valid & out_ready;
-  assign head_free = !out_valid | pop;
+  assign skid_room = skid_count != 2'd2;
   assign store_empty = store_count == '0;
-  assign take_store = head_free & !store_empty;
-  assign bypass = head_free & store_empty & in_valid;
+  assign take_store = skid_room & !store_empty;
+  assign bypass = skid_room & store_empty & in_valid;
+  assign skid_load = take_store | bypass;
   assign store_write = in_valid & !bypass;
-
-  // The early reset clears the output valid a cycle before the store is flushed, so that
-  // pix_out_tvalid is low in every cycle of rst.
-  always_ff @(posedge clk) begin
-    if (rst_early | rst) begin
-      out_valid <= 1'b0;
-    end else if (head_free) begin
-      out_valid <= !store_empty | in_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (take_store | bypass) begin
-      out_data <= store_empty ? in_data : store[read_index];
-    end
-  end
+  assign skid_in = store_empty ? in_data : store[read_index];
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE; i++) begin
@@ -79,7 +69,69 @@ module ltm_out_fifo #(
       if (take_store) begin
         read_index <= (read_index == INDEX_W'(STORE - 1)) ? '0 : read_index + 1'b1;
       end
-      store_count <= store_count + COUNT_W'(store_write) - COUNT_W'(take_store);
+      if (store_write ^ take_store) begin
+        store_count <= store_write ? store_count + 1'b1 : store_count - 1'b1;
+      end
+    end
+  end
+
+  // two-entry skid
+  logic [1:0][WIDTH-1:0] skid;
+  logic                  skid_write;
+  logic                  skid_read;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (skid_load && skid_write == 1'(i)) begin
+        skid[i] <= skid_in;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_write <= 1'b0;
+    end else if (skid_load) begin
+      skid_write <= !skid_write;
+    end
+  end
+
+  // Port side. The output register copies the skid entry that is at the head in the next cycle,
+  // picked ahead for both outcomes of out_ready. These registers load in every cycle, so that
+  // out_ready drives no clock gate and only the last multiplexer.
+  logic             pop;
+  logic [1:0]       skid_count_next;
+  logic [WIDTH-1:0] head_if_pop;
+  logic [WIDTH-1:0] head_if_held;
+  logic [WIDTH-1:0] head_if_ready;
+
+  assign pop = out_valid & out_ready;
+  assign skid_count_next = skid_count + 2'(skid_load) - 2'(pop);
+  assign head_if_pop = (skid_load & skid_write != skid_read) ? skid_in : skid[!skid_read];
+  assign head_if_held = (skid_load & skid_write == skid_read) ? skid_in : skid[skid_read];
+  assign head_if_ready = out_valid ? head_if_pop : head_if_held;
+
+  always_ff @(posedge clk) begin
+    out_data <= out_ready ? head_if_ready : head_if_held;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      skid_read <= 1'b0;
+      skid_count <= 2'd0;
+    end else begin
+      skid_read <= skid_read ^ pop;
+      skid_count <= skid_count_next;
+    end
+  end
+
+  // The early reset clears the output valid a cycle before the rest, so that pix_out_tvalid is low
+  // in every cycle of rst.
+  always_ff @(posedge clk) begin
+    if (rst_early | rst) begin
+      out_valid <= 1'b0;
+    end else begin
+      out_valid <= skid_count_next != 2'd0;
     end
   end
 
@@ -109,17 +161,13 @@ module ltm_out_fifo #(
       credit <= 1'b0;
     end else begin
       credit <= credit_next;
-      case ({beat_in, pop})
-        2'b10: outstanding <= outstanding + 1'b1;
-        2'b01: outstanding <= outstanding - 1'b1;
-        default: begin
-        end
-      endcase
+      outstanding <= outstanding + COUNT_W'(beat_in) - COUNT_W'(pop);
     end
   end
 
   // overflow guards
   assert property (@(posedge clk) disable iff (rst) store_write |-> store_count < COUNT_W'(STORE));
+  assert property (@(posedge clk) disable iff (rst) skid_load |-> skid_count != 2'd2);
   assert property (@(posedge clk) disable iff (rst) outstanding <= COUNT_W'(DEPTH));
 
 endmodule

@@ -37,28 +37,27 @@ module ltm_pix_back #(
 
   import ltm_pkg::*;
 
-  localparam int ACC_W = 29;
   localparam int STAGES = 7;
   localparam logic [1:0] ZONE_LEFT = 2'd0;
   localparam logic [1:0] ZONE_INTERVAL = 2'd1;
   localparam logic [1:0] ZONE_RIGHT = 2'd2;
 
-  // At full rate 17 beats are in flight between pix_in and pix_out (9 in front, 8 here), and the
-  // credit is decided a cycle before its beat is accepted, so the FIFO holds 18.
-  localparam int OUT_DEPTH = 18;
+  // At full rate up to 18 beats are in flight between pix_in and pix_out (up to 10 in front, 8
+  // here), and the credit is decided a cycle before its beat is accepted, so the FIFO holds 19.
+  localparam int OUT_DEPTH = 19;
 
   // per-lane weight start and step, and the last offsets of the zones, fixed for the frame
-  logic [LANES-1:0][ACC_W-1:0] acc_start;
-  logic [ACC_W-1:0]            acc_step;
+  logic [LANES-1:0][19:0]      acc_start;
+  logic [19:0]                 acc_step;
   logic [9:0]                  left_last;
   logic [9:0]                  interval_last;
 
   always_ff @(posedge clk) begin
     if (fill_start) begin
       for (int l = 0; l < LANES; l++) begin
-        acc_start[l] <= ACC_W'(l) * ACC_W'(cfg.recip_cell_w) + ACC_W'(512);
+        acc_start[l] <= 20'(l) * 20'(cfg.recip_cell_w) + 20'd512;
       end
-      acc_step <= ACC_W'(LANES) * ACC_W'(cfg.recip_cell_w);
+      acc_step <= 20'(LANES) * 20'(cfg.recip_cell_w);
       left_last <= {1'b0, cfg.cell_w[9:1]} - 10'(LANES);
       interval_last <= cfg.cell_w - 10'(LANES);
     end
@@ -70,7 +69,8 @@ module ltm_pix_back #(
   logic [1:0]                  column_zone;
   logic [9:0]                  column_offset;
   logic [4:0]                  column_interval;
-  logic [LANES-1:0][ACC_W-1:0] column_acc;
+  logic [LANES-1:0][19:0]      column_acc;
+  logic [LANES-1:0]            column_over;
   logic                        left_end;
   logic                        interval_end;
   logic                        interval_start;
@@ -123,11 +123,22 @@ module ltm_pix_back #(
     end
   end
 
-  // Weight accumulators hold offset x RECIP_CELL_W + 512 for each lane.
+  // Weight accumulators hold offset x RECIP_CELL_W + 512 for each lane. The sum only grows within
+  // an interval, so we keep its low 20 bits and a sticky flag for anything above, which clamps the
+  // weight. The start and the step stay below 2^20 for up to three lanes.
+  logic [LANES-1:0][20:0] column_acc_next;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      column_acc_next[l] = {1'b0, column_acc[l]} + {1'b0, acc_step};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (cl_valid) begin
       for (int l = 0; l < LANES; l++) begin
-        column_acc[l] <= interval_start ? acc_start[l] : column_acc[l] + acc_step;
+        column_acc[l] <= interval_start ? acc_start[l] : column_acc_next[l][19:0];
+        column_over[l] <= !interval_start & (column_over[l] | column_acc_next[l][20]);
       end
     end
   end
@@ -137,16 +148,12 @@ module ltm_pix_back #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [18:0] high_bits;
-      logic [18:0] rounded;
-      high_bits = column_acc[l][ACC_W-1:10];
-      rounded = {high_bits[18:1], high_bits[0] & (column_acc[l][9:0] != 10'd0)};
       if (column_zone != ZONE_INTERVAL) begin
         weight_x[l] = 10'd0;
-      end else if (rounded[18:10] != 9'd0) begin
+      end else if (column_over[l]) begin
         weight_x[l] = 10'd1023;
       end else begin
-        weight_x[l] = rounded[9:0];
+        weight_x[l] = {column_acc[l][19:11], column_acc[l][10] & (column_acc[l][9:0] != 10'd0)};
       end
     end
   end

@@ -48,7 +48,8 @@ module ltm_slice_lane (
   logic [15:0] right_low;
   logic [15:0] left_high;
   logic [15:0] right_high;
-  logic [9:0]  weight_x_1;
+  logic [9:0]  weight_x_low_1;
+  logic [9:0]  weight_x_high_1;
   logic [9:0]  weight_luma_1;
   logic [35:0] rgb_1;
 
@@ -58,13 +59,15 @@ module ltm_slice_lane (
       right_low <= right_column[16*bin_low +: 16];
       left_high <= left_column[16*bin_high +: 16];
       right_high <= right_column[16*bin_high +: 16];
-      weight_x_1 <= weight_x;
+      weight_x_low_1 <= weight_x;
+      weight_x_high_1 <= weight_x;
       weight_luma_1 <= weight_luma;
       rgb_1 <= rgb_in;
     end
   end
 
   // stages 2 and 3: interpolation in x
+  // Each interpolator has its own copy of the x weight, which keeps its fan-out into the rows low.
   logic [15:0] gain_low;
   logic [15:0] gain_high;
 
@@ -74,7 +77,7 @@ module ltm_slice_lane (
     .mid_valid (stage_valid[2]),
     .low       (left_low),
     .high      (right_low),
-    .weight    (weight_x_1),
+    .weight    (weight_x_low_1),
     .result    (gain_low)
   );
 
@@ -84,7 +87,7 @@ module ltm_slice_lane (
     .mid_valid (stage_valid[2]),
     .low       (left_high),
     .high      (right_high),
-    .weight    (weight_x_1),
+    .weight    (weight_x_high_1),
     .result    (gain_high)
   );
 
@@ -128,30 +131,78 @@ module ltm_slice_lane (
     end
   end
 
-  // stage 6: partial products, 2048 biases the rounding
-  logic [2:0][19:0] product_high;
-  logic [2:0][20:0] product_low;
+  // stage 6: each channel bit picks the gain as one row, and 2047 biases the rounding
+  localparam int PRODUCT_W = 28;
+  localparam int PRODUCT_ROWS = 13;
+
+  logic [2:0][PRODUCT_W-1:0] sum_word;
+  logic [2:0][PRODUCT_W-1:0] carry_word;
+  logic [2:0][PRODUCT_W-1:0] product_sum;
+  logic [2:0][PRODUCT_W-1:0] product_carry;
+
+  always_comb begin
+    logic [PRODUCT_ROWS-1:0][PRODUCT_W-1:0] level;
+    logic [PRODUCT_ROWS-1:0][PRODUCT_W-1:0] next;
+    int count;
+    int next_count;
+
+    for (int ch = 0; ch < 3; ch++) begin
+      for (int j = 0; j < 12; j++) begin
+        level[j] = rgb_5[12*ch+j] ? PRODUCT_W'(gain) << j : '0;
+      end
+      level[12] = PRODUCT_W'(2047);
+      count = PRODUCT_ROWS;
+
+      // carry-save reduction, three rows into two at each level
+      for (int step = 0; step < 5; step++) begin
+        next = '0;
+        next_count = 0;
+        for (int i = 0; i < PRODUCT_ROWS / 3; i++) begin
+          if (3 * i + 2 < count) begin
+            next[next_count] = level[3*i] ^ level[3*i+1] ^ level[3*i+2];
+            next[next_count+1] = ((level[3*i] & level[3*i+1]) | (level[3*i] & level[3*i+2]) |
+                                  (level[3*i+1] & level[3*i+2])) << 1;
+            next_count = next_count + 2;
+          end
+        end
+        for (int i = 0; i < PRODUCT_ROWS; i++) begin
+          if (i >= count - count % 3 && i < count) begin
+            next[next_count] = level[i];
+            next_count = next_count + 1;
+          end
+        end
+        level = next;
+        count = next_count;
+      end
+
+      sum_word[ch] = level[0];
+      carry_word[ch] = level[1];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin
-      for (int ch = 0; ch < 3; ch++) begin
-        product_high[ch] <= 20'(rgb_5[12*ch +: 12] * gain[15:8]);
-        product_low[ch] <= 21'(rgb_5[12*ch +: 12] * gain[7:0]) + 21'd2048;
-      end
+      product_sum <= sum_word;
+      product_carry <= carry_word;
     end
   end
 
   // stage 7: sum, round to nearest even, saturate
-  logic [2:0][28:0] product;
-  logic [2:0][11:0] channel_out;
+  // The words hold the product plus 2047. A tie leaves their low twelve bits complementary, and
+  // rounding down to even then means leaving out the carry-in.
+  logic [2:0][PRODUCT_W-1:0] product;
+  logic [2:0]                round_down;
+  logic [2:0][11:0]          channel_out;
 
   always_comb begin
     for (int ch = 0; ch < 3; ch++) begin
-      product[ch] = {1'b0, product_high[ch], 8'b0} + 29'(product_low[ch]);
-      if (product[ch][28:24] != 5'd0) begin
+      round_down[ch] = (product_sum[ch][11:0] ^ product_carry[ch][11:0]) == 12'hFFF &&
+                       !(product_sum[ch][12] ^ product_carry[ch][12]);
+      product[ch] = product_sum[ch] + product_carry[ch] + PRODUCT_W'(!round_down[ch]);
+      if (product[ch][27:24] != 4'd0) begin
         channel_out[ch] = 12'hFFF;
       end else begin
-        channel_out[ch] = {product[ch][23:13], product[ch][12] & (product[ch][11:0] != 12'd0)};
+        channel_out[ch] = product[ch][23:12];
       end
     end
   end

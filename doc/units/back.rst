@@ -21,7 +21,7 @@ module                 work
 ``ltm_gain_cache``     gain reads, y blend, column queue and the two-column window
 ``ltm_slice_lane``     one per lane: luma bin, x and luma interpolation, gain product
 ``ltm_slice_lerp``     the two-stage interpolation used by the cache and the lanes
-``ltm_out_fifo``       output register, 17-beat store and the credit counter
+``ltm_out_fifo``       17-beat store, two-entry skid, output register and the credit counter
 =====================  ==================================================================
 
 Ports
@@ -68,9 +68,13 @@ Each lane has an accumulator that holds offset x ``RECIP_CELL_W`` + 512,
 where offset is the lane's distance from the start of its interval. It is
 loaded with ``l`` x ``RECIP_CELL_W`` + 512 when an interval starts and grows
 by ``LANES`` x ``RECIP_CELL_W`` per beat, so no product is formed per beat.
-Because of the bias the rounded weight is bits [28:10] of the accumulator,
-with bit 10 cleared when bits [9:0] are zero (a tie, rounded to even), and
-clamped to 1023. The edges have ``fx`` = 0.
+Both the start value and the step are below 2^20 for up to three lanes, and
+the sum only grows within an interval. The accumulator therefore keeps 20
+bits and a sticky flag that is set by a carry out of bit 19. Because of the
+bias the rounded weight is bits [19:10] of the accumulator, with bit 10
+cleared when bits [9:0] are zero (a tie, rounded to even). It is 1023 when
+the flag is set, which is the clamp of the specification for any
+``RECIP_CELL_W`` the register can hold. The edges have ``fx`` = 0.
 
 As an example, with ``cell_w`` = 8 and two lanes a line has 128 beats. Beats
 0 and 1 are the left edge, interval ``i`` covers beats 2 + 4i to 5 + 4i, and
@@ -99,7 +103,9 @@ The engine keeps at most three columns issued and not yet taken, so it runs
 ahead into the next line while the current one finishes. It has its own row
 counter with the same zones as the column counter (top, 15 intervals,
 bottom) and the weight accumulator offset x ``RECIP_ROW_H`` + 512, updated
-after column 31 of each line.
+after column 31 of each line. Like the column accumulators it keeps 20 bits
+and a sticky flag, and it adds a copy of ``RECIP_ROW_H`` taken at
+``fill_start``, so the shadow register does not feed the adder.
 
 The blend has four interpolators, which take bins 0 to 3 of a column in one
 cycle and bins 4 to 7 in the next. The engine therefore issues a read at
@@ -152,9 +158,9 @@ stage        work
              ``H(c1, z0)``, ``H(c0, z1)`` and ``H(c1, z1)``; register ``fx``
 2, 3         ``K(z0)`` and ``K(z1)``, interpolation in x
 4, 5         ``g``, interpolation in luma
-6            partial products of R, G and B with ``g`` (12 x 8 each half)
+6            R, G and B times ``g``, each reduced to a carry-save pair
 7            sum, rounding and saturation
-FIFO         output register (bypass when the store is empty)
+FIFO         skid and output register (straight when the store is empty)
 ===========  ================================================================
 
 A luma below 256 takes bin 0 and one at 3840 or above bin 7, both with
@@ -162,39 +168,61 @@ A luma below 256 takes bin 0 and one at 3840 or above bin 7, both with
 [8:0] of Y - 256 doubled.
 
 Every interpolation, in the cache and in the lanes, forms
-``a`` x (1024 - ``f``) + ``b`` x ``f`` + 512 in two stages. The first stage
-builds the two partial sums split at bit 5 of ``f``, taking ``a`` x (1024 -
-``f``) as ``a`` x ``~f`` + ``a`` so that no subtraction is needed. The
-second adds them. The specification rounds the difference term
-rne((``b`` - ``a``) x ``f``, 10) before adding ``a``, so a tie must round
-the difference to even, not the result. On a tie (low 10 bits of the sum
-zero) the result is taken one lower when its parity differs from that of
-``a``, and both sums are formed side by side so that this is a select. For
-example ``a`` = 1, ``b`` = 2, ``f`` = 512 gives the sum 2048, a tie whose
-result 2 differs in parity from ``a``, so the result is 1 = 1 + rne(512, 10).
+``a`` x (1024 - ``f``) + ``b`` x ``f`` + 511 in two stages. Written as
+``a`` x (1023 - ``f``) + ``b`` x ``f`` + ``a``, the product needs one row
+per weight bit, which is ``b`` where the bit is set and ``a`` where it is
+clear, so no subtraction is needed. The first stage reduces these ten rows,
+``a`` and the bias to a carry-save pair of 26-bit words with full adders
+only, and the second stage adds the pair with a carry-in. The
+specification rounds the difference term rne((``b`` - ``a``) x ``f``, 10)
+before adding ``a``, so a tie must round the difference to even, not the
+result. The pair holds the biased sum less one, so a tie shows as low ten
+bits of the two words that are exact complements, and this needs no carry.
+On a tie whose rounded difference would be odd the carry-in is left out,
+which rounds down by one. For example ``a`` = 1, ``b`` = 2, ``f`` = 512
+gives 2047, a tie whose rounded result 2 would make the difference odd, so
+the carry-in is dropped and the result is 1 = 1 + rne(512, 10).
 
-The gain product adds 2048 into the lower partial product, keeps bits
-[23:12] of the sum with bit 12 cleared on a tie, and saturates to 4095 when
-any of bits [28:24] is set.
+The gain product works the same way. Each bit of a 12-bit channel picks
+``g`` as one row, and with the bias 2047 the 13 rows are reduced to a
+carry-save pair of 28-bit words in stage 6. Stage 7 adds the pair with a
+carry-in that is left out on a tie of the low twelve bits when bit 12 of
+the rounded sum would be odd, keeps bits [23:12] and saturates to 4095 when
+any of bits [27:24] is set.
 
 Output FIFO and credits
 -----------------------
 
-The output register is the head of the FIFO. A beat from stage 7 goes
-straight into it when the store is empty and the head is free, and into the
-store otherwise. The store holds 17 beats of 36 x ``LANES`` + 2 bits
-(``tuser`` and ``tlast`` above the data), so the FIFO holds 18.
+A beat from stage 7 goes into a two-entry skid, straight when the 17-beat
+store behind it is empty and through the store otherwise, so the FIFO holds
+19 beats. The skid takes a beat only when it held at most one at the start
+of the cycle, and the store hands its oldest beat on under the same rule.
+Every load enable of the skid and the store is therefore made from
+registers and ``in_valid`` alone. The output register copies the skid
+entry that is at the head in the next cycle. Both candidates, for a beat
+taken and for a beat held, are picked ahead from registers, and
+``pix_out_tready`` selects between them. The output register, the skid read
+pointer, the skid count, the output valid and the credit counter load in
+every cycle without a clock gate, and they are the only registers that
+``pix_out_tready`` reaches. A beat that finds the skid empty is on
+``pix_out_tvalid`` in the next cycle, which is the one cycle of the FIFO in
+the latency.
+
+With ``pix_out_tready`` high the skid holds one beat and passes one on
+every cycle. After a hold the skid is full, and it drains one beat a cycle
+while the store refills it, so the output has no bubble either.
 
 The credit counter counts the beats accepted by the input (``beat_in``) and
 not yet sent. ``pix_credit`` for a cycle is set at the end of the cycle
 before, from the count after that cycle's events, and it is 1 when the count
-is below 18. The depth follows from the full rate. A beat is accepted in
-cycle ``A`` and is sent in cycle ``A`` + 17, so at full rate 17 beats are
-outstanding at the start of every cycle and the credit stays 1. If the
-encoder then stops, the beat accepted in that cycle makes 18, and every one
-of them must fit. ``pix_out_tready`` reaches only the head, the store read
-pointer and the counter, and the credit is a register, so no combinational
-path leads from ``pix_out_tready`` to ``pix_in_tready``.
+is below 19. The depth follows from the full rate. With a front of ``F``
+stages a beat accepted in cycle ``A`` is sent in cycle ``A`` + ``F`` + 8, so
+at full rate ``F`` + 8 beats are outstanding at the start of every cycle,
+and the credit stays 1 when the depth is at least ``F`` + 9. If the encoder
+then stops, the beat accepted in that cycle makes ``F`` + 9, and every one
+of them must fit. A depth of 19 covers a front of 9 or 10 stages. No
+combinational path leads from ``pix_out_tready`` to ``pix_in_tready``
+because the credit is a register.
 
 Latency
 -------
@@ -207,8 +235,8 @@ path                                   cycles
 ``beat_in`` to ``pix_credit``          1
 =====================================  ======
 
-With the front's 9 stages the latency from ``pix_in`` to ``pix_out`` is 17
-cycles while ``pix_out_tready`` is high.
+With a front of 9 stages the latency from ``pix_in`` to ``pix_out`` is 17
+cycles while ``pix_out_tready`` is high, and 18 with a front of 10.
 
 Verification
 ------------
@@ -232,7 +260,7 @@ test                conditions and checks
                     ``pix_credit`` always 1, input and output without a bubble
 ``gaps``            beats offered in 70% of cycles; latency exactly 8
 ``backpressure``    ``pix_out_tready`` held low for up to 300 cycles at a time; order, count,
-                    at most 18 beats outstanding
+                    at most 19 beats outstanding
 ``cut``             every frame first cut at a random beat, then run whole; random
                     ``tready`` with holds
 ``reset``           a core reset at a random cycle of one frame in three, released in the cycle
@@ -242,20 +270,31 @@ test                conditions and checks
 ==================  ==========================================================================
 
 ``tb/unit/back/run.sh`` lints the RTL, builds the testbench and runs every
-test for 1, 2 and 3 lanes, and then runs each check once with a deliberate
-fault and requires it to fail with its own message. The table gives the
-beats compared, all without an error, in the run with Verilator 5.046 and
-seed 1. It also builds a copy of the output FIFO whose valid is cleared by
-``rst`` alone, and that copy must fail the reset check, which it did. The
-four-state simulator was not run for these results.
+test for 1, 2 and 3 lanes. With 2 lanes it also runs ``smooth`` and
+``backpressure`` with the front stand-in one stage longer (10 cycles), so
+the FIFO depth is checked against the longest front it must cover. It then
+runs each check once with a deliberate fault and requires it to fail with
+its own message. The table gives the beats compared, all without an error,
+in the run with Verilator 5.046 and seed 1. Both front runs compared 51,200
+beats without an error. The script also builds a copy of the output FIFO
+whose valid is cleared by ``rst`` alone, and that copy must fail the reset
+check, which it did. A copy of the unit with a depth of 18 failed the
+``pix_credit`` check of ``smooth`` with the 10-cycle front, so 19 is the
+least depth for that front.
 
 =====  ===========  ===========  ================  ===========  ===========
 lanes  ``smooth``   ``gaps``     ``backpressure``  ``cut``      ``reset``
 =====  ===========  ===========  ================  ===========  ===========
-1      102,400      102,400      102,400           131,026      226,948
-2      51,200       51,200       51,200            81,102       112,566
-3      51,200       51,200       51,200            74,235       114,737
+1      102,400      102,400      102,400           154,613      237,141
+2      51,200       51,200       51,200            82,692       116,529
+3      51,200       51,200       51,200            88,481       116,346
 =====  ===========  ===========  ================  ===========  ===========
+
+The four-state simulator ran ``smooth``, ``backpressure`` and ``reset``
+with 2 lanes and seed 1. Every beat matched the model, and each run
+reported one error, ``pix_out_tvalid`` unknown at the first clock edge of
+``rst``. The output valid has a synchronous reset only, so it is unknown
+until that edge.
 
 ===============  ===================================================  ===============================
 fault            what is made wrong                                   caught by
@@ -266,7 +305,7 @@ fault            what is made wrong                                   caught by
 ``latency``      latency expected to be 9                             latency check
 ``bubble``       a frame expected one cycle shorter                   input and output span checks
 ``hold``         ``pix_out_tready`` low for 40 cycles in ``smooth``   ``pix_credit`` check
-``credit``       bound of 17 outstanding beats                        credit bound check
+``credit``       bound of 18 outstanding beats                        credit bound check
 ``window``       reads expected to end at the start of the last line  read window check
 ``fill``         ``fill_done`` expected within 3 cycles               fill check
 ``overfill``     beats accepted without ``pix_credit``                FIFO overflow assertion
@@ -283,6 +322,6 @@ Limits
 be too. ``RECIP_CELL_W`` fits in 18 bits because ``cell_w`` is at least 8.
 The unit takes both widths from the configuration type.
 
-The depth of the output FIFO assumes the front's 9 stages. Another front
-latency changes the number of beats in flight, and the depth must then be
-that latency plus 9.
+The depth of the output FIFO covers a front of up to 10 stages. A longer
+front brings more beats in flight, and the depth must then be the front's
+latency plus 9.
