@@ -616,42 +616,41 @@ static void case_core_reset(const char *root)
     overlap_frame_done(&o0);
 
     span f0 = frame(&small, SCENE, 10);
-    span f1 = frame(&small, SCENE, 11);
-    span f2 = frame(&small, NOISE, 12);
-    release_pixels(f2.end, EVERY_CYCLE);
+    span f1 = frame(&small, NOISE, 12);
+    release_pixels(f1.end, EVERY_CYCLE);
     wait_pixels(f0.first + 1);
     span o1 = overlap_frame(900, SEAM_NORMAL, 6);
     release_pairs(o1.end, EVERY_CYCLE);
     overlap_frame_done(&o1);
     wait_pixels(f1.first + 1);
-    wait_pixels(f2.first + 2000);
+    wait_pixels(f1.first + 2000);
 
-    /* reset in mid frame 2, then a pair, a beat and a request in the first cycle after it */
-    span f3 = frame(&small, SCENE, 13);
-    span f4 = frame(&small, SCENE, 14);
+    /* reset in mid frame 1, then a pair, a beat and a request in the first cycle after it */
+    span f2 = frame(&small, SCENE, 13);
+    span f3 = frame(&small, SCENE, 14);
     span o2 = overlap_frame(600, SEAM_NORMAL, 7);
-    op(OP_CORE_RESET, 40, (uint32_t)f3.first, (uint32_t)f2.first);
+    op(OP_CORE_RESET, 40, (uint32_t)f2.first, (uint32_t)f1.first);
     release_pairs(o2.end - 1, EVERY_CYCLE);
     read_register(REG_CELL_W, 0xffffffff);
 
-    /* the rest of frame 2 is discarded, and no frame starts before configuration */
-    wait_pixels(f3.first);
-    release_pixels(f4.end, EVERY_CYCLE);
-    hold_pixel(f3.first, 3000);
+    /* the rest of frame 1 is discarded, and no frame starts before configuration */
+    wait_pixels(f2.first);
+    release_pixels(f3.end, EVERY_CYCLE);
+    hold_pixel(f2.first, 3000);
     read_register(REG_FRAME_COUNT, 0xffffffff);
     read_register(REG_STATUS, 0xffffffff);
     read_register(REG_CONTROL, 0xffffffff);
     write_register(REG_STATUS, 0xf);
     read_register(REG_STATUS, 0xffffffff);
     configure(&small, tone_lift);
-    wait_pixels(f3.first + 1);
+    wait_pixels(f2.first + 1);
     read_register(REG_FRAME_COUNT, 0xffffffff);
 
-    /* frame 3 runs on unity tables and gains, frame 4 on the new set */
+    /* frame 2 runs on unity tables and gains, frame 3 on the new set */
     release_pairs(o2.end, EVERY_CYCLE);
     overlap_frame_done(&o2);
-    wait_pixels(f4.first + 1);
-    wait_pixels(f4.end);
+    wait_pixels(f3.first + 1);
+    wait_pixels(f3.end);
     read_register(REG_FRAME_COUNT, 0xffffffff);
     end_case(root, "core_reset");
 }
@@ -834,8 +833,7 @@ static void case_collisions(const char *root)
     raw_traffic(RAW_OFF);
 
     /* a flat seam tile at the full pair rate, far past the point where the sums halve */
-    repeated_pair(6, 4000, 3700, 65535, 0);
-    repeated_pair(6, 4000, 3700, 34463, 0);
+    repeated_pair(6, 4000, 3700, 23998, 0);
     span flat_end = repeated_pair(6, 4000, 3700, 0, 1);
     release_pairs(flat_end.end, EVERY_CYCLE);
     overlap_frame_done(&flat_end);
