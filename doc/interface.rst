@@ -62,7 +62,10 @@ port                   dir   width  clock        meaning
 
 Every output is driven from a register. In particular ``pix_in_tready``,
 ``ovl_in_tready`` and ``reg_ack`` come straight from flops, and no input
-reaches them in the same cycle.
+reaches them in the same cycle. ``pix_out_tlast`` and ``pix_out_tuser`` are
+low whenever ``pix_out_tvalid`` is low. ``scan_out`` follows the last flop of
+each chain, which in functional mode may hold any value, including an
+unknown one before the first shift.
 
 Resets
 ------

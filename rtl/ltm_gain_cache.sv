@@ -356,8 +356,8 @@ module ltm_gain_cache (
   end
 
   // A column or a pair is taken only when the engine has delivered it.
-  assert property (@(posedge clk) disable iff (rst) take_column |-> stored >= 2'd1);
-  assert property (@(posedge clk) disable iff (rst) line_start |-> stored >= 2'd2);
-  assert property (@(posedge clk) disable iff (rst) !(take_column & pair_load));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) take_column |-> stored >= 2'd1);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) line_start |-> stored >= 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(take_column & pair_load));
 
 endmodule

@@ -166,8 +166,8 @@ module ltm_out_fifo #(
   end
 
   // overflow guards
-  assert property (@(posedge clk) disable iff (rst) store_write |-> store_count < COUNT_W'(STORE));
-  assert property (@(posedge clk) disable iff (rst) skid_load |-> skid_count != 2'd2);
-  assert property (@(posedge clk) disable iff (rst) outstanding <= COUNT_W'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) store_write |-> store_count < COUNT_W'(STORE));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) skid_load |-> skid_count != 2'd2);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) outstanding <= COUNT_W'(DEPTH));
 
 endmodule

@@ -251,12 +251,14 @@ module ltm_pix_back #(
     .out_ready (pix_out_tready)
   );
 
+  // The output word has no reset, so the flags are masked by the valid to
+  // keep them known (and low) between beats.
   assign pix_out_tdata = out_word[36*LANES-1:0];
-  assign pix_out_tuser = out_word[36*LANES];
-  assign pix_out_tlast = out_word[36*LANES+1];
+  assign pix_out_tuser = out_word[36*LANES] & pix_out_tvalid;
+  assign pix_out_tlast = out_word[36*LANES+1] & pix_out_tvalid;
 
   // A beat always arrives in the position the counter expects.
-  assert property (@(posedge clk) disable iff (rst) cl_valid & cl_sof |-> column_zone == ZONE_LEFT & column_offset == 10'd0);
-  assert property (@(posedge clk) disable iff (rst) cl_valid & cl_eol |-> column_zone == ZONE_RIGHT);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cl_valid & cl_sof |-> column_zone == ZONE_LEFT & column_offset == 10'd0);
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) cl_valid & cl_eol |-> column_zone == ZONE_RIGHT);
 
 endmodule
