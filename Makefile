@@ -40,3 +40,33 @@ ci-function:
 # Full rebuild and sign-off, outside CI
 signoff: finish views picture
 	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/full
+
+# Reference model, generated cases and the top-level bench in Verilator
+BENCH_BUILD := build/bench
+MODEL_SOURCES := model/ltm_common.c model/front.c model/back.c model/grid.c model/seam.c
+BENCH_RUNS := workload core_reset reg_reset backpressure stream_errors collisions short_blanking config output_hold geometry seam_edges dark_cells
+BENCH_SOURCES := $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/ltm_tb.sv
+
+$(BENCH_BUILD)/ltm_gen: model/ltm_gen.c model/ltm_model.h
+	mkdir -p $(BENCH_BUILD)
+	cc -O2 -Wall -Wextra -o $@ model/ltm_gen.c
+
+$(BENCH_BUILD)/ltm_run: model/ltm_run.c $(MODEL_SOURCES) model/ltm_model.h model/seam.h
+	mkdir -p $(BENCH_BUILD)
+	cc -O2 -Wall -Wextra -Imodel -o $@ model/ltm_run.c $(MODEL_SOURCES)
+
+.PHONY: cases bench
+cases: $(BENCH_BUILD)/ltm_gen $(BENCH_BUILD)/ltm_run
+	$(BENCH_BUILD)/ltm_gen tests/cases
+	set -e; for run in $(BENCH_RUNS); do $(BENCH_BUILD)/ltm_run tests/cases/$$run; done
+
+# ZERODLY warnings come from delays that +period_ns sets at run time.
+$(BENCH_BUILD)/obj/ltm_tb: $(BENCH_SOURCES)
+	verilator --binary --timing -j 2 -Wno-fatal --top-module ltm_tb -Mdir $(BENCH_BUILD)/obj -o ltm_tb $(BENCH_SOURCES)
+
+bench: $(BENCH_BUILD)/obj/ltm_tb
+	failed=0; for run in $(BENCH_RUNS); do \
+	  $(BENCH_BUILD)/obj/ltm_tb +test=$$run +period_ns=0.68 > $(BENCH_BUILD)/$$run.log 2>&1; \
+	  result=$$(grep -v '^- ' $(BENCH_BUILD)/$$run.log | tail -n 1); echo "$$run: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || failed=1; \
+	done; exit $$failed
