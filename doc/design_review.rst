@@ -190,3 +190,73 @@ Second round
        the ports, the crossing exceptions apply to ``func`` only, and setup
        and hold are checked through the lockup latch.
      - sign-off timing in ``shift``, and the scan shift simulation
+
+Third round
+-----------
+
+The input buffer, the reset synchronizers, the output FIFO, the histogram
+update and the solver's busy flag were changed for timing after the second
+round, and the changes were reviewed in the same way. Cases were worked by
+hand and in small directed simulations of the changed units. No case showed
+a high or medium fault. Every stray beat, start-of-frame and cut sequence,
+the FIFO at full rate and under holds, the histogram across a core reset
+and the frame start gate against the solver held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - After a cut, with the start of frame held in the input register and
+       the skid register empty, the beat after it was taken one cycle early
+       into the skid register and reached ``pix_out`` after 18 cycles.
+     - low
+     - The input does not take a beat in the cycle after ``frame_go`` while
+       the held start of frame still fills the input register.
+     - the front unit's latency check by time
+   * - DR-20
+     - An overlap frame that ends in a frame start gate cycle, or the cycle
+       after, is solved with the ``RIDGE`` and ``WEIGHT_CAP`` just loaded at
+       that gate, which the documents did not say.
+     - low
+     - The interface states which values a solve uses in every case.
+     - interface specification, where requests meet
+   * - DR-21
+     - ``pix_in_tready`` is low for two cycles after ``pix_out_tready``
+       rises following a long hold, although the interface said it follows
+       the output's room in every cycle.
+     - low
+     - The interface states the two-cycle delay.
+     - ``backpressure``
+   * - DR-22
+     - An access that the core completed just before a core reset can still
+       be acknowledged after the reset has begun, against the
+       specification's reset rule.
+     - low
+     - The specification states the exception.
+     - the register port's unit bench, core reset in mid-transaction
+   * - DR-23
+     - Stray beats are dropped before any configuration, against the rule
+       that no pixel is accepted before configuration.
+     - low
+     - The rule now says that no frame starts before configuration.
+     - ``core_reset``
+   * - DR-24
+     - After a core reset in the middle of an 8K frame the rest of it takes
+       up to 20.1 ms to drop at half rate, more than a frame period at
+       60 frames per second.
+     - low
+     - No change to the design, because it is a recovery case. The bound is
+       stated in the interface and the integration notes.
+     - none needed
+   * - DR-25
+     - ``pix_out_tuser`` and ``pix_out_tlast`` passed a gate after their
+       register, against the rule that every output comes from a flop.
+     - low
+     - The flags are masked as the output register loads.
+     - ``fourstate``

@@ -90,6 +90,13 @@ Note that an access started while the core is in reset waits for its
 acknowledge until the core is out of reset. A bus master with a time-out must
 allow for the reset pulse plus the three cycles of the synchronizer.
 
+A core reset in the middle of a frame leaves the stitcher with the rest of
+that frame to send. The block drops those beats at one every two cycles
+until the next start of frame, which for most of an 8K frame takes longer
+than one frame period, so the stitcher is held off past its next frame
+start. The frame-timing delay line beside the block must be reset with the
+core for the same reason.
+
 Port budgets
 ------------
 

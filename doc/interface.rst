@@ -100,7 +100,8 @@ The input either awaits a frame start or runs a frame. Reset puts it in the
 first state, and a frame starts only with a beat that has ``pix_in_tuser``
 set. ``pix_in_tready`` is a register in every state. In the table, ``room``
 means that the block's two-beat input buffer has a free entry, which holds
-in every cycle while ``pix_out_tready`` is high (see Pixel output).
+in every cycle while ``pix_out_tready`` stays high, from the second cycle
+after it rises (see Pixel output).
 
 ======================================  ==============================  ==========================================
 state                                   ``pix_in_tready``               a beat that is taken
@@ -117,7 +118,10 @@ While a frame start is awaited, the block looks at the beat on offer in one
 cycle and takes it in the next. A beat without ``pix_in_tuser`` is taken and
 dropped, and ``pix_in_tready`` is low again in the cycle after, while the
 block looks at the next beat. Stray beats are therefore dropped at half
-rate, one every two cycles.
+rate, one every two cycles. After a core reset in the middle of an 8K frame
+the rest of that frame, up to 14,745,600 beats, takes up to 29.5 million
+cycles (20.1 ms) to drop, longer than a frame period at 60 frames per
+second, so the stitcher is held off past the start of its next frame.
 
 A start-of-frame beat is never taken while a frame start is awaited. It
 waits at the port until the frame start gate has opened, which needs all of
@@ -125,8 +129,9 @@ the following:
 
 * the configuration has been loaded since the core reset, or ``CONTROL[0]``
   (UPDATE) is set,
-* the grid processor has finished the previous frame and the solver is not
-  running,
+* the grid processor has finished the previous frame, and the solver is
+  neither running nor about to start on an overlap frame that has ended
+  while no solved set waits,
 * at least 32 cycles have passed since the previous frame ended or was cut.
 
 The gate then loads the staged configuration if UPDATE is set, swaps in a
@@ -190,8 +195,9 @@ ended a line.
 Behind the input buffer the pipeline never stalls. The output FIFO holds 19
 beats, and a beat leaves the input buffer only when the FIFO will have room
 for it, so ``pix_out_tready`` held low eventually fills the buffer's two
-entries and holds ``pix_in_tready`` low. With ``pix_out_tready`` high the
-block takes and delivers one beat in every cycle.
+entries and holds ``pix_in_tready`` low. Once ``pix_out_tready`` rises again,
+``pix_in_tready`` follows from the second cycle after, and while both stay
+high the block takes and delivers one beat in every cycle.
 
 Latency
 -------
@@ -337,4 +343,8 @@ gains                                           The grid processor writes them o
                                                 frame's end.
 overlap frame end against pixel frame end       The order is free. A set solved from an overlap frame is used
                                                 from the first frame start gate after it is complete.
+overlap frame end in a gate cycle or the next   The solve uses ``RIDGE`` and ``WEIGHT_CAP`` as loaded at that
+                                                gate. Otherwise a solve uses the values in use when its
+                                                overlap frame ended, and a frame held off by a waiting set
+                                                uses those loaded at the gate that swaps that set.
 ==============================================  ===================================================================

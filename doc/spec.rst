@@ -185,8 +185,8 @@ Frame sequence
 --------------
 
 1. After a core reset the block clears the histogram and the grid memories
-   (256 cycles) and marks tables and gains invalid. No pixel is accepted
-   until software has written the configuration and set the update bit.
+   (256 cycles) and marks tables and gains invalid. No frame starts until
+   software has written the configuration and set the update bit.
 2. A frame starts only at a beat with ``pix_in_tuser`` set. While a frame
    start is awaited, a beat without it is accepted in the cycle after it is
    offered and discarded, at most one every two cycles, and sets the status
@@ -231,9 +231,10 @@ solver, register file and frame state return to their reset values, tables
 and gains become invalid and the memories are cleared. ``pix_in_tready``,
 ``ovl_in_tready`` and ``pix_out_tvalid`` are low in every cycle of the core
 reset, because their flops are cleared one cycle ahead of the rest of the
-core, and the register port does not acknowledge a request until the core
-is out of reset. The raw pass-through
-has no reset: it cannot refuse a beat, so a core reset neither drops nor adds
+core, and the register port does not acknowledge a request made during the
+reset until the core is out of reset. An access that the core completed
+just before the reset may still be acknowledged within four ``reg_clk``
+cycles of its start. The raw pass-through has no reset: it cannot refuse a beat, so a core reset neither drops nor adds
 beats or credits.
 
 ``reg_rst_n`` resets only the register port's ``reg_clk`` side. It passes
