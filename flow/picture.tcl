@@ -8,4 +8,5 @@ foreach lef [concat $::env(TECH_LEF) $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 }
 read_def $def
 
-save_image -resolution 0.25 $image
+# Supply straps hide the cells and the signal wiring under them
+save_image -width 900 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
