@@ -282,7 +282,7 @@ static void make_tones(void)
 }
 
 /* pixel patterns */
-enum { SCENE, NOISE, FLAT, DARK_LEFT, BRIGHT, STRIPES, CELL_BINS, NIGHT };
+enum { SCENE, NOISE, FLAT, DARK_LEFT, BRIGHT, STRIPES, CELL_BINS, BIN_TOPS, CELL_RAMP, NIGHT };
 
 static void pattern_pixel(int pattern, int seed, const geometry *g, int x, int y, uint16_t rgb[3])
 {
@@ -326,6 +326,22 @@ static void pattern_pixel(int pattern, int seed, const geometry *g, int x, int y
         /* every pixel of a cell in one luma bin, the bin changing from cell to cell */
         int cell = x / (int)g->cell_w + 3 * (y / (int)g->row_h);
         int v = 256 + 512 * (cell % 8);
+        for (int ch = 0; ch < 3; ch++)
+            rgb[ch] = (uint16_t)v;
+        break;
+    }
+    case BIN_TOPS: {
+        /* grey at the top of luma bin 5, 6 or 7, each over a block of cell columns */
+        int column = x / (int)g->cell_w;
+        int v = column < 11 ? 3071 : column < 22 ? 3583 : 4095;
+        for (int ch = 0; ch < 3; ch++)
+            rgb[ch] = (uint16_t)v;
+        break;
+    }
+    case CELL_RAMP: {
+        /* grey from 0 to 4095 over the pixels of each cell, so that every cell reads all its bins */
+        int place = (y % (int)g->row_h) * (int)g->cell_w + x % (int)g->cell_w;
+        int v = place * 4095 / ((int)(g->cell_w * g->row_h) - 1);
         for (int ch = 0; ch < 3; ch++)
             rgb[ch] = (uint16_t)v;
         break;
@@ -543,6 +559,8 @@ static void end_case(const char *root, const char *name)
 /* the cases */
 static const geometry small = {8, 2, 6};
 static const geometry odd = {12, 3, 5};
+static const geometry tall = {8, 129, 3};
+static const geometry large = {16, 23, 6};
 
 /* Sustained frames at full rate, then the power windows. */
 static void case_workload(const char *root)
@@ -1034,7 +1052,7 @@ static void case_output_hold(const char *root)
     end_case(root, "output_hold");
 }
 
-/* Back-to-back lines off the tile and cell centres, and the first line after each table change. */
+/* Back-to-back lines off the tile and cell centres, the first line after each table change, tall rows. */
 static void case_geometry(const char *root)
 {
     begin_case();
@@ -1055,6 +1073,19 @@ static void case_geometry(const char *root)
     overlap_frame_done(&o1);
     wait_pixels(f2.first + 1);
     wait_pixels(f2.end);
+
+    /* Rows of 129 lines, the first height whose last line in a row needs bit 7.
+     * A whole frame would take 264,192 beats, so the run stops after 24 lines,
+     * past the 16 lines in which a row count off by 128 would end the frame. */
+    write_geometry(&tall);
+    write_register(REG_CONTROL, 1);
+    span f3 = frame_lines(&tall, SCENE, 93, 24, NULL);
+    release_pixels(f3.end, EVERY_CYCLE);
+    wait_pixels(f3.first + 1);
+    wait_pixels(f3.end);
+    wait_cycles(64);
+    read_register(REG_STATUS, 0xffffffff);
+    read_register(REG_FRAME_COUNT, 0xffffffff);
     end_case(root, "geometry");
 }
 
@@ -1088,7 +1119,7 @@ static void case_seam_edges(const char *root)
     end_case(root, "seam_edges");
 }
 
-/* Dark cells with empty bins, then a bright frame through their gains. */
+/* Dark cells with empty bins, then a bright frame through their gains, then large bright cells. */
 static void case_dark_cells(const char *root)
 {
     begin_case();
@@ -1103,6 +1134,22 @@ static void case_dark_cells(const char *root)
     wait_pixels(f1.first + 1);
     wait_pixels(f2.first + 1);
     wait_pixels(f2.end);
+
+    /* Cells of 368 pixels at the top of bins 5 to 7, so that the gathered sums
+     * of the inner cells pass 2^24 before their last term, and then a frame of
+     * small cells through their gains. */
+    write_geometry(&large);
+    write_tone(tone_lift);
+    write_register(REG_CONTROL, 1);
+    span f3 = frame(&large, BIN_TOPS, 113);
+    span f4 = frame(&small, CELL_RAMP, 114);
+    release_pixels(f3.end, EVERY_CYCLE);
+    wait_pixels(f3.first + 1);
+    write_geometry(&small);
+    write_register(REG_CONTROL, 1);
+    release_pixels(f4.end, EVERY_CYCLE);
+    wait_pixels(f4.first + 1);
+    wait_pixels(f4.end);
     end_case(root, "dark_cells");
 }
 
