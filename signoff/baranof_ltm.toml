@@ -29,15 +29,13 @@ model = ["tb/models/fakeram_256x64.sv"]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.u_sync.meta"]
-modes = ["func"]
-reason = "the core reset pin is asserted asynchronously"
+reason = "the core reset pin is asserted asynchronously; no mode bypasses the synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_regs.u_bridge.u_reset.u_sync.meta"]
-modes = ["func"]
-reason = "the register-port reset pin is asserted asynchronously"
+reason = "the register-port reset pin is asserted asynchronously; no mode bypasses the synchronizer"
 
 # Register port handshake, reg_clk to clk and back
 [[crossing]]
@@ -95,3 +93,9 @@ sources.VSS = [["M9", 17.160, 22.160], ["M9", 65.160, 22.160], ["M9", 101.160, 2
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "the scan chain crosses from reg_clk to clk behind it"
+
+# No register is wider than 20 bits, so the upper write data bits are unread
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map has no writable bit above 19; the bus is 32 bits wide for the chip's register fabric"
