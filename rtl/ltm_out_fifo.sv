@@ -7,6 +7,7 @@
 // admits more beats than the skid and the store can hold.
 module ltm_out_fifo #(
   parameter int WIDTH = 74,
+  parameter int FLAGS = 2,
   parameter int DEPTH = 19
 ) (
   input  logic             clk,
@@ -104,6 +105,9 @@ module ltm_out_fifo #(
   logic [WIDTH-1:0] head_if_pop;
   logic [WIDTH-1:0] head_if_held;
   logic [WIDTH-1:0] head_if_ready;
+  logic             beat_if_pop;
+  logic             beat_if_held;
+  logic             beat_if_ready;
 
   assign pop = out_valid & out_ready;
   assign skid_count_next = skid_count + 2'(skid_load) - 2'(pop);
@@ -111,9 +115,31 @@ module ltm_out_fifo #(
   assign head_if_held = (skid_load & skid_write == skid_read) ? skid_in : skid[skid_read];
   assign head_if_ready = out_valid ? head_if_pop : head_if_held;
 
+  // whether each candidate carries a beat, as the output valid will
+  assign beat_if_pop = skid_count[1] | skid_load;
+  assign beat_if_held = (skid_count != 2'd0) | skid_load;
+  assign beat_if_ready = out_valid ? beat_if_pop : beat_if_held;
+
+  logic [WIDTH-FLAGS-1:0] out_payload;
+  logic [FLAGS-1:0]       out_flags;
+
   always_ff @(posedge clk) begin
-    out_data <= out_ready ? head_if_ready : head_if_held;
+    out_payload <= out_ready ? head_if_ready[WIDTH-FLAGS-1:0] : head_if_held[WIDTH-FLAGS-1:0];
   end
+
+  // The flags (the top FLAGS bits) load as 0 with a candidate that carries no beat, and clear
+  // with the output valid, so they are low whenever out_valid is low and known from reset on.
+  always_ff @(posedge clk) begin
+    if (rst_early | rst) begin
+      out_flags <= '0;
+    end else if (out_ready) begin
+      out_flags <= head_if_ready[WIDTH-1:WIDTH-FLAGS] & {FLAGS{beat_if_ready}};
+    end else begin
+      out_flags <= head_if_held[WIDTH-1:WIDTH-FLAGS] & {FLAGS{beat_if_held}};
+    end
+  end
+
+  assign out_data = {out_flags, out_payload};
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -237,6 +237,7 @@ module ltm_pix_back #(
 
   ltm_out_fifo #(
     .WIDTH (36*LANES + 2),
+    .FLAGS (2),
     .DEPTH (OUT_DEPTH)
   ) u_out (
     .clk       (clk),
@@ -251,11 +252,10 @@ module ltm_pix_back #(
     .out_ready (pix_out_tready)
   );
 
-  // The output word has no reset, so the flags are masked by the valid to
-  // keep them known (and low) between beats.
+  // the FIFO clears both flags between beats
   assign pix_out_tdata = out_word[36*LANES-1:0];
-  assign pix_out_tuser = out_word[36*LANES] & pix_out_tvalid;
-  assign pix_out_tlast = out_word[36*LANES+1] & pix_out_tvalid;
+  assign pix_out_tuser = out_word[36*LANES];
+  assign pix_out_tlast = out_word[36*LANES+1];
 
   // A beat always arrives in the position the counter expects.
   assert property (@(posedge clk) disable iff (rst !== 1'b0) cl_valid & cl_sof |-> column_zone == ZONE_LEFT & column_offset == 10'd0);

@@ -98,6 +98,7 @@ module ltm_pix_in #(
   logic enter_user;
   logic load;
   logic stray_next;
+  logic held_start;
   logic frame_last;
   logic stage_tlast;
 
@@ -141,13 +142,18 @@ module ltm_pix_in #(
   assign beat_in = drain;
   assign sof_pending = ~running & (head_valid ? head_user : port_start);
 
+  // A start of frame held in the input register is only primed in the cycle after frame_go, so
+  // the port stays closed for that cycle. The next beat is then taken as the held one leaves and
+  // keeps the usual latency, instead of waiting a cycle in the skid register.
+  assign held_start = frame_go & head_valid;
+
   // The ready flop is cleared by the early reset as well, so that it is already low in the
   // first cycle of rst.
   always_ff @(posedge clk) begin
     if (rst_early | rst) begin
       ready <= 1'b0;
     end else begin
-      ready <= cleared_next & (port_run_next ? ~skid_next : stray_next);
+      ready <= cleared_next & (port_run_next ? ~skid_next & ~held_start : stray_next);
     end
   end
 

@@ -64,9 +64,11 @@ module ltm_reg_bridge (
   );
 
   // A new inner request waits until the last one is closed at both ends and
-  // no core reset is being announced.
+  // no core reset is being announced. The early reset blocks it too, because
+  // pending is cleared in the next cycle and its answer would be lost.
   assign start = reg_req
                  && !reg_ack
+                 && !reg_rst_early
                  && !reg_rst
                  && !bridge_req
                  && !ack_sync

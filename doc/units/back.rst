@@ -33,7 +33,7 @@ port                  dir    width             use
 ``cfg``               in     ``cfg_t``         ``cell_w``, ``row_h``, ``recip_cell_w``,
                                                ``recip_row_h``
 ``rst_early``         in     1                 core reset one cycle ahead of ``rst``, clears the
-                                               output valid only
+                                               output valid and the output flags only
 ``cl_valid``          in     1                 a beat from the color lanes
 ``cl_sof``            in     1                 first beat of a frame, becomes ``pix_out_tuser``
 ``cl_eol``            in     1                 last beat of a line, becomes ``pix_out_tlast``
@@ -208,6 +208,15 @@ every cycle without a clock gate, and they are the only registers that
 ``pix_out_tvalid`` in the next cycle, which is the one cycle of the FIFO in
 the latency.
 
+``pix_out_tuser`` and ``pix_out_tlast`` are the two flag bits of the output
+register, with no logic after them. Each candidate comes with a bit that
+tells whether it carries a beat, made from the skid count and load as the
+output valid is, and a candidate without a beat loads the flags as 0. The
+flags are also cleared with the output valid by ``rst_early``. They are
+therefore low whenever ``pix_out_tvalid`` is low, and known from the first
+clock edge of the reset on. The data bits have no reset and hold whatever
+the candidate carried.
+
 With ``pix_out_tready`` high the skid holds one beat and passes one on
 every cycle. After a hold the skid is full, and it drains one beat a cycle
 while the store refills it, so the output has no bubble either.
@@ -246,7 +255,11 @@ the pixel input, which accepts beats under ``pix_credit`` and presents them
 9 cycles later, and a stand-in gains store that returns junk outside the
 cycle after a read and above row 15. Every output beat is compared with the
 reference model's ``ltm_back_pixel`` (tdata, ``tuser`` and ``tlast``), and
-the order, count, latency and credit bound are checked on every cycle.
+the order, count, latency and credit bound are checked on every cycle. The
+checks of the outputs start once the first edge of the reset has reached
+the flops, as in the block's four-state check. From then on
+``pix_out_tuser`` and ``pix_out_tlast`` must be 0 in every cycle in which
+``pix_out_tvalid`` is low, an unknown value included.
 Each test runs eight frames over cell widths 8 and 12 (12 and 18 with three
 lanes) and row heights 2 and 3, back to back lines, with unity, random,
 near-unity and extreme gains. A quarter of the lumas are taken from the bin
@@ -278,7 +291,9 @@ its own message. The table gives the beats compared, all without an error,
 in the run with Verilator 5.046 and seed 1. Both front runs compared 51,200
 beats without an error. The script also builds a copy of the output FIFO
 whose valid is cleared by ``rst`` alone, and that copy must fail the reset
-check, which it did. A copy of the unit with a depth of 18 failed the
+check, which it did. A copy whose output flags load without the beat mask
+must fail the check of the flags between beats in ``gaps``, which it did.
+A copy of the unit with a depth of 18 failed the
 ``pix_credit`` check of ``smooth`` with the 10-cycle front, so 19 is the
 least depth for that front.
 
@@ -290,11 +305,14 @@ lanes  ``smooth``   ``gaps``     ``backpressure``  ``cut``      ``reset``
 3      51,200       51,200       51,200            88,481       116,346
 =====  ===========  ===========  ================  ===========  ===========
 
-The four-state simulator ran ``smooth``, ``backpressure`` and ``reset``
-with 2 lanes and seed 1. Every beat matched the model, and each run
-reported one error, ``pix_out_tvalid`` unknown at the first clock edge of
-``rst``. The output valid has a synchronous reset only, so it is unknown
-until that edge.
+With ``SIM`` set to the simulator hook of the four-state checks
+(``tools/sim.sh``), ``run.sh`` also runs ``smooth``, ``backpressure`` and
+``reset`` with 2 lanes in the four-state simulator, where every flop starts
+unknown. In the last such run they compared 51,200, 51,200 and 114,924
+beats (the simulator draws its own random numbers) and reported no error.
+Without the wait for the reset, the check of ``pix_out_tvalid`` in reset
+fails there at cycle 0, because the flop is still unknown before the first
+edge.
 
 ===============  ===================================================  ===============================
 fault            what is made wrong                                   caught by

@@ -110,9 +110,11 @@ reset synchronizer gives two levels, ``reg_rst_early`` from its second flop
 and ``reg_rst`` one cycle later. The ``reg_ack`` flop is cleared by either,
 so ``reg_ack`` is low in every cycle in which ``reg_rst`` is high, the first
 one included, and the rest of the bridge runs on ``reg_rst``. The inner
-request itself runs on to its end. The bridge starts nothing while its reset
-is high, and answers nothing that is not pending, so an access passed on
-before the reset is carried out and not acknowledged. A master that is
+request itself runs on to its end. The bridge starts nothing while
+``reg_rst_early`` or ``reg_rst`` is high, because an access started in the
+early cycle would lose its ``pending`` record in the next one and could
+never be answered. It answers nothing that is not pending, so an access
+passed on before the reset is carried out and not acknowledged. A master that is
 reset drops its request at once, maybe before the bridge's synchronizer has
 seen the reset. The bridge therefore also clears ``pending`` whenever
 ``reg_req`` is low and answers only while it is high, so a stale acknowledge
@@ -252,15 +254,15 @@ run                            checks      acknowledge  twice  withdrawn  wrong 
 ``reg_file``                   564                                        23 of 23
 ``frame_ctrl``                 102,045                                    28 of 28
 ``raw_pipe``                   140,073                                    9 of 9
-``reg_port_p0``                11,286,435  5 to 9       86     60         32 of 32
-``reg_port_p97``               11,301,040  5 to 9       83     70
-``reg_port_p333``              11,306,257  5 to 9       88     65
-``reg_port_p517``              11,281,048  5 to 9       83     62
+``reg_port_p0``                11,290,366  5 to 9       67     60         32 of 32
+``reg_port_p97``               11,297,604  5 to 9       65     72
+``reg_port_p333``              11,309,578  5 to 9       67     67
+``reg_port_p517``              11,286,671  5 to 9       63     63
 ``reg_port_slow_core``         2,488,830   12 to 17     54     159
-``reg_port_jitter_p0``         12,656,350  5 to 14      118    105
-``reg_port_jitter_p211``       12,560,321  5 to 13      103    96
-``reg_port_jitter_p613``       12,586,933  5 to 14      103    99
-``reg_port_jitter_slow_core``  2,254,623   35 to 51     35     65
+``reg_port_jitter_p0``         12,615,348  5 to 14      103    101
+``reg_port_jitter_p211``       12,586,888  5 to 13      99     100
+``reg_port_jitter_p613``       12,553,639  5 to 12      90     96
+``reg_port_jitter_slow_core``  2,246,973   35 to 51     22     68
 =============================  ==========  ===========  =====  =========  ============
 
 Every run passed with no error. ``tb_reg_port`` also checks in every

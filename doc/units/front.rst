@@ -174,6 +174,27 @@ inside the unit for a frame start, so their latency from the port is longer
 by the time they wait for the gate. Every later beat of that frame has the
 usual 9 cycles.
 
+The skid register can also be empty at ``frame_go``. This is always so
+when the early start of frame came in place of the frame's last beat,
+because the port closed behind it, and it happens inside a frame when
+``pix_in_tvalid`` had a gap right after the early start of frame. ``frame_go`` then loads the ready flop with 0, so
+the port stays closed in the cycle in which the held beat is primed. Beat 1
+is taken in the next cycle, as the start of frame leaves, and enters the
+input register directly. It keeps the usual 9 cycles and leaves right
+behind the start of frame. With ``frame_go`` in cycle G:
+
+=====  ===========================================  =================  ===========
+cycle  input register                               ``pix_in_tready``  ``beat_in``
+=====  ===========================================  =================  ===========
+G      held start of frame, skid register empty     0                  0
+G+1    start of frame gets its position             0                  0
+G+2    start of frame leaves, beat 1 taken into it  1                  1
+G+3    beat 1 leaves, beat 2 taken into it          1                  1
+=====  ===========================================  =================  ===========
+
+An open port in G+1 would take beat 1 into the skid register, where it
+would wait a cycle and reach ``cl_valid`` 10 cycles after the port.
+
 Lines are counted, never taken from ``pix_in_tlast``. A frame has
 16 x ``row_h`` lines of 32 x ``cell_w`` / ``LANES`` beats. The input
 register compares ``pix_in_tlast`` with the count on every beat of the
@@ -357,9 +378,14 @@ model predicts ``pix_in_tready`` from the cycle before alone and compares it
 in every cycle, so a ready that answers the beat on offer fails, and it
 checks ``sof_pending`` in every cycle. The testbench drives ``rst_early``
 and derives ``rst`` from it one cycle later, as the synchronizer does, and
-``pix_in_tready`` must be low in every cycle in which ``rst`` is high. At
-full rate every beat must reach ``cl_valid`` exactly 9 cycles after the port
-took it, except a start of frame held after a cut and the beat behind it.
+``pix_in_tready`` must be low in every cycle in which ``rst`` is high. With
+``pix_credit`` held at 1, every beat that the port takes from ``frame_go``
+on must reach ``cl_valid`` exactly 9 cycles after the port took it,
+whatever ``pix_in_tvalid`` does. Only beats taken before ``frame_go`` (a
+start of frame held after a cut and a beat in the skid register behind it)
+are exempt. The check goes by the cycle in which the port took the beat,
+not by its place in the frame, so it also covers the beat that follows a
+held start of frame.
 The new table set comes with every frame after the first, with gains and
 offsets drawn near unity, over a wider range, or over the whole 16 bits. The
 first frame runs with ``tab_valid`` = 0.
@@ -374,6 +400,7 @@ run                content
 ``tall``           ``row_h`` 5 and 6
 ``rules``          dropped beats before a frame start, early starts of frame anywhere in a frame,
                    a short and a long line, extra beats after a frame's end
+gaps               ``rules`` and ``stream`` with gaps in ``tvalid`` and ``pix_credit`` at 1
 reset              core resets of 4 cycles every 7,001 or 9,000 cycles, in and between frames. A
                    start of frame lost in the buffer, or a frame reset between the gate and
                    ``frame_go``, leaves one frame fewer, and the totals allow for it
@@ -389,8 +416,10 @@ their timing, ``beat_in``, ``pix_in_tready`` in both states, in reset and
 during the clear, and the read window) and requires that check to fail. It
 also builds the unit with a one-entry cache and requires the queue assertion
 to fire, with a ``pix_in_tready`` that takes a stray beat in the cycle it is
-offered and requires the ready check to fail, and with the ready flop
-cleared by ``rst`` alone and requires the reset check to fail. In the last
+offered and requires the ready check to fail, with the ready flop
+cleared by ``rst`` alone and requires the reset check to fail, and with the
+port open in the cycle after ``frame_go`` behind a held start of frame and
+requires the port latency check to fail at 10 cycles. In the last
 ``run.sh`` run every run passed, and every broken expectation and each of
-the three altered builds failed on its own check. The unit was not run in
+the four altered builds failed on its own check. The unit was not run in
 the four-state simulator for these results.
