@@ -41,6 +41,8 @@ define run_equiv
 	python3 tools/drop_scan_out.py $(1) $(2)/in/netlist.v
 	sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach l,$(LIBS_SLOW) $(MACRO_LIBS),'$(l)'))|' \
 	  -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equiv.yaml > $(2)/job.yaml
-	cd $(realpath $(2)) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1
+	cd "$$(realpath $(2))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	  grep -h 'Verdict' equiv.log | tail -1; \
+	  if [ $$status -eq 0 ]; then echo "PASS equiv: $(1)"; else echo "FAIL equiv: exit $$status on $(1)"; fi; exit $$status; }
 endef
 comma := ,
