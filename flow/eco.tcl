@@ -105,6 +105,9 @@ for {set round 1} {$round <= 3} {incr round} {
     -output_drc $build/reports/6_eco_drc.rpt -verbose 1
 }
 
+# Netlist for the equivalence check, written before extraction
+write_verilog $build/6_eco.v
+
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 flow_report 6_eco
 flow_save 6_eco 1

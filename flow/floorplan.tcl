@@ -38,6 +38,14 @@ foreach pass {1 2} {
   set tap_count [expr {$rows * (int($core_w / $taps(distance)) + 2)}]
 }
 set sites [expr {int(ceil($core_w / $site_w))}]
+
+# From RTL freeze on, the outline is the frozen one, whatever the netlist's area
+if {[info exists floorplan(rows)]} {
+  puts [format "floorplan: frozen outline of %d rows and %d sites, in place of %d and %d" \
+    $floorplan(rows) $floorplan(sites) $rows $sites]
+  set rows $floorplan(rows)
+  set sites $floorplan(sites)
+}
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $floorplan(core_space)
 source $platform/openRoad/make_tracks.tcl
 

@@ -110,7 +110,23 @@ check-floorplan: $(B)/3_3_place.odb
 	$(call run_pnr,flow/check_floorplan.tcl,$(B)/logs/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(B)/logs/check_floorplan.log
 
-# Equivalence of the last netlist of the flow with the RTL
-.PHONY: equiv
-equiv: $(B)/views/baranof_ltm.lef
-	$(call run_equiv,$(B)/views/baranof_ltm.v,$(B)/equiv)
+# Equivalence of the last netlist of the flow, routed, repaired and with its
+# scan chains, with the RTL
+.PHONY: equiv ci-flow ci-checks ci-early
+equiv: $(B)/6_eco.odb
+	$(call run_equiv,$(B)/6_eco.v,$(B)/equiv)
+
+# Landing checks of the layout: the flow through the ECO, its own checks, the
+# early sign-off on the placed design, the floorplan check and equivalence
+ci-checks: $(B)/6_eco.odb
+	$(call run_pnr,flow/ci_checks.tcl,$(B)/logs/ci_checks.log)
+	@grep -E '^(PASS|PENDING|FAIL)' $(B)/logs/ci_checks.log
+
+ci-early: $(B)/3_3_place.odb
+	signoff run $(CONFIG) --early $(B)/3_3_place.def --out $(SIGNOFF_OUT)/early > $(B)/logs/ci_early.log 2>&1 || \
+	  { grep -E 'FAIL|ERROR' $(B)/logs/ci_early.log | tail -20; echo "FAIL early sign-off on $(B)/3_3_place.def"; exit 1; }
+	@tail -1 $(B)/logs/ci_early.log
+
+# Every check runs, also after another has failed, and side by side under -j
+ci-flow: $(B)/6_eco.odb
+	$(MAKE) --no-print-directory -k ci-checks check-floorplan ci-early equiv

@@ -40,7 +40,9 @@ file mkdir $build/reports
 drt::check_drc -output_file $build/reports/2_4_pdn_drc.rpt
 
 # Feed points for the static drop analysis: a bump array of the given pitch,
-# each point moved onto the nearest M9 strap of its own net
+# each point moved onto the nearest M9 strap of its own net that spans it.
+# Straps are cut short beside some macros, so the nearest one by x alone can
+# end below or above the point.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -50,17 +52,21 @@ foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+          [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
   set points {}
   for {set y [expr {[$core yMin] / double($dbu) + $pdn(bump_pitch) / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $pdn(bump_pitch)}]} {
     for {set x [expr {[$core xMin] / double($dbu) + $pdn(bump_pitch) / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $pdn(bump_pitch)}]} {
-      set nearest [lindex $straps 0]
+      set nearest ""
       foreach strap $straps {
-        if {abs($strap - $x) < abs($nearest - $x)} { set nearest $strap }
+        lassign $strap strap_x strap_low strap_high
+        if {$y < $strap_low || $y > $strap_high} continue
+        if {$nearest eq "" || abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
       }
+      if {$nearest eq ""} { error "pdn: no $net strap on M9 spans y = $y" }
       lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
     }
   }

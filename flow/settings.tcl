@@ -9,6 +9,10 @@ set site asap7sc7p5t
 # Utilization counts cells, taps and macros over the core.
 set floorplan(utilization) 0.63
 set floorplan(aspect) 2.0
+# Outline frozen at RTL freeze from run r12 (63% of the netlist's cells, taps
+# and macros): core 337.608 x 169.020 um, die 341.928 x 173.340 um
+set floorplan(rows) 626
+set floorplan(sites) 6252
 set floorplan(core_space) 2.16
 set floorplan(macro_halo) 2.0
 set floorplan(pair_channel) 12.0

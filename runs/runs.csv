@@ -14,3 +14,8 @@ r08,integrated RTL,clock tree,-43.6,-4598,0.0,,,38456,118806,clk latency 322-335
 r08,integrated RTL,global route,-2.7,-10.5,0.0,0,,,122662,4728 gcell edges over the adjusted capacity with free tracks
 r08,integrated RTL,ECO,-0.01,-0.01,0.0,0,0,,125503,extracted; 13865 hold buffers in all
 r08,integrated RTL,sign-off timing,5.8,0,7.6,,,,125503,signoff --only slack/clocks/electrical: setup at SS and hold at FF on extracted wires; slack and electrical pass
+r09,integrated RTL,synthesis,-124,-7183,,,,35182,94216,estimate with the 91% aim; 22856 registers
+r09,integrated RTL,placement,29.6,0,,,,37932,108522,SLVT 10.3%
+r09,integrated RTL,clock tree,2.4,0,0.0,,,39190,120917,SLVT 7.5%
+r09,integrated RTL,global route,11.3,0,0.0,,,39474,125035,4080 hold buffers
+r09,integrated RTL,ECO,6.7,0,7.9,,0,39655,128145,extracted; 3110 hold buffers; landing checks pass with flow:unconstrained pending
