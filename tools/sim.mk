@@ -1,5 +1,6 @@
-# Simulator of the scan shift and four-state checks
-# tests/checks.mk names the benches and inputs; tools/sim.sh runs them.
+# Simulator of the scan shift, four-state and power window runs
+# tests/checks.mk and signoff/checks/checks.mk name the benches and inputs;
+# tools/sim.sh runs them.
 
 SIM_TOOL ?= poppy
 SIM_THREADS ?= 2

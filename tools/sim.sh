@@ -2,7 +2,8 @@
 # Simulator hook of the checks: sim.sh rtl|gates TOP LOG FILE... [+PLUSARG...]
 # A netlist run reads the cell libraries in SIM_CELLS and leaves their timing
 # out. The exit status is the simulator's, which is 1 on $error, $fatal or a
-# failed assertion.
+# failed assertion. $dumpfile and $dumpvars write a VCD, with every cell's
+# ports in a scope of their own.
 
 set -u
 mode=$1

@@ -33,16 +33,19 @@ endef
 # $(call run_equiv,NETLIST,OUT_DIR): the netlist against the RTL, with the scan
 # outputs taken off both and scan_en held low. The checker runs in OUT_DIR with
 # its inputs one folder below, and refuses paths through links.
+EQUIV_THREADS ?= 4
 define run_equiv
 	rm -rf $(2) && mkdir -p $(2)/in
-	cp -r $(FLOW_BUILD)/1_synth/stages $(2)/in/stages
-	$(SYNTH_TOOL) ref --top $(FLOW_TOP) $(foreach l,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(l)) \
-	  --remove-port scan_out -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1
-	python3 tools/drop_scan_out.py $(1) $(2)/in/netlist.v
-	sed -e 's|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach l,$(LIBS_SLOW) $(MACRO_LIBS),'$(l)'))|' \
-	  -e 's|@THREADS@|$(FLOW_THREADS)|' tools/equiv.yaml > $(2)/job.yaml
+	@echo "equiv: $(1) against the RTL, log in $(2)"
+	cp -r $(FLOW_BUILD)/1_synth/stages $(2)/in/stages || { echo "FAIL equiv: no synthesis stages in $(FLOW_BUILD)/1_synth"; exit 1; }
+	$(SYNTH_TOOL) ref --top $(FLOW_TOP) $(foreach l,$(LIBS_SLOW) $(MACRO_LIBS),--lib $(l)) --remove-port scan_out \
+	  --findings $(2)/ref_findings.txt -o $(2)/in/ref.v $(RTL_FILES) > $(2)/ref.log 2>&1 || \
+	  { tail -5 $(2)/ref.log; echo "FAIL equiv: no reference of the RTL"; exit 1; }
+	python3 tools/drop_scan_out.py $(1) $(2)/in/netlist.v || { echo "FAIL equiv: cannot read $(1)"; exit 1; }
+	python3 tools/equiv_job.py tools/equiv.yaml $(EQUIV_THREADS) $(2)/job.yaml \
+	  $(LIBS_SLOW) $(MACRO_LIBS) || { echo "FAIL equiv: job not written"; exit 1; }
 	cd "$$(realpath $(2))" && { $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
-	  grep -h 'Verdict' equiv.log | tail -1; \
-	  if [ $$status -eq 0 ]; then echo "PASS equiv: $(1)"; else echo "FAIL equiv: exit $$status on $(1)"; fi; exit $$status; }
+	  grep -h 'Verdict' equiv.log | tail -1 | sed 's/.*Verdict: /Verdict: /' | cut -c1-160; \
+	  if [ $$status -eq 0 ]; then echo "PASS equiv: $(1) equals the RTL"; \
+	  else echo "FAIL equiv: exit $$status on $(1)"; fi; exit $$status; }
 endef
-comma := ,
