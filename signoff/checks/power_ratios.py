@@ -17,15 +17,19 @@ def window_power(folder, window):
     if cells <= 0:
         raise ValueError(f"no standard-cell power in the {window} window")
 
-    # Lines of the annotation report: origin, pin count
+    # Lines of the annotation report: origin, pin count. Every origin other
+    # than the dump, clock pins included, counts against the share.
     counts = {}
     for line in (folder / f"{window}.annotation.txt").read_text().splitlines():
+        if not line.strip():
+            continue
         match = re.match(r"^\s*(\w+)\s+(\d+)\s*$", line)
-        if match:
-            counts[match.group(1)] = int(match.group(2))
-    if "saif" not in counts or "unannotated" not in counts:
+        if not match:
+            raise ValueError(f"line of the {window} annotation report not understood: {line!r}")
+        counts[match.group(1)] = int(match.group(2))
+    if "vcd" not in counts or "unannotated" not in counts:
         raise ValueError(f"annotation report of the {window} window not understood: {counts}")
-    annotated = 100.0 * counts["saif"] / (counts["saif"] + counts["unannotated"])
+    annotated = 100.0 * counts["vcd"] / sum(counts.values())
     return 1e3 * cells, annotated
 
 

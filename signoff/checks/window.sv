@@ -1,4 +1,4 @@
-// Activity of one power window of the workload run, as SAIF
+// Value change dump of one power window of the workload run
 
 module power_window;
   real from_ns;
