@@ -157,7 +157,7 @@ for {set k 0} {$k < $scan(chains)} {incr k} {
       incr length
       if {$length == 1 && [string match $scan(first_stage) [$inst getName]]} { lappend problems "chain $k ends on [$inst getName]" }
       set input SI
-    } elseif {[string match DLL* $master] || [string match BUF* $master] || [string match HB* $master] || [string match INV* $master]} {
+    } elseif {[string match DLL* $master] || [string match BUF* $master] || [string match HB* $master] || [string match INV* $master] || [string match CKINV* $master]} {
       set input [expr {[string match DLL* $master] ? "D" : "A"}]
     } else {
       lappend problems "chain $k passes [$inst getName] ($master)"; break
