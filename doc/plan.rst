@@ -123,7 +123,7 @@ stages  work                                                                unit
 1       luma bin and weight, choice of gain column                          slice
 4       gain interpolation in x for both luma neighbours, then in luma      slice
 2       gain product (12 x 16), rounding and saturation                     slice
-1       output register, loaded from the skid or straight from the slice   output
+1       output register, loaded from the skid or from the slice             output
 ======  ==================================================================  ========
 
 The front has 9 stages and the slice 7, and with the FIFO's one that is 17
