@@ -261,7 +261,13 @@ chosen outline                  330 x 165 um = 54,450 um2 (62.6%)
 ==============================  ==============================================
 
 The first placed run gives the area from which the outline is frozen at RTL
-freeze, and that run and the frozen figures are recorded in runs/. The macro
+freeze, and that run and the frozen figures are recorded in runs/. The RTL
+was frozen with run r12, whose netlist holds 14,559 um2 of cells and 9,390
+taps beside the macros. At 63% that gives a core of 337.608 x 169.020 um
+(57,063 um2, 626 rows of 6,252 sites) and a die of 341.928 x 173.340 um
+(59,271 um2), 2:1 with the long side west to east. The flow now builds this
+outline whatever the netlist's area. The standard cells came to about 14,600
+um2 rather than 13,000, so the outline is 5% larger than the estimate. The macro
 row sets a floor under the long side. Five pairs with 12 um channels and the
 gains pair with its 30 um channel take 5 x (2 x 16.72 + 12) + (2 x 16.72 +
 30) = 290.6 um, and with a 2 um halo on the outer side of each pair the row
@@ -361,9 +367,14 @@ Power grid
 ----------
 
 The cells' VDD and VSS rails on M1 are doubled by M2 followpins. Via stacks
-run from the followpins to horizontal straps on M8, which meet vertical M9
-straps. M3 to M7 carry no straps over the standard cells, only the via
-stacks, to leave those layers to the signals. A macro's supply pins are M4
+run from the followpins to vertical M9 straps of 1.6 um, every 6 um for each
+net. Narrow horizontal M8 straps (0.12 um) lie in the gaps between the rails,
+one in every gap with the nets alternating, and join the M9 straps of their
+net at every crossing, so that an M9 strap without a feed point still reaches
+one. A wide M8 strap cannot be used, because a stack can pass no M8 shape on
+its way from a rail to M9, and a rail under an M8 strap would lose every
+stack (runs r10 and r13). M3 to M7 carry no straps over the standard cells,
+only the via stacks, to leave those layers to the signals. A macro's supply pins are M4
 stripes that run across its whole body, inside its M1 to M4 obstruction. The
 stacks for a macro therefore land on those stripes from straps above the
 body, and each macro has straps of both rails on M9 running over it. With

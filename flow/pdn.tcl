@@ -1,5 +1,5 @@
-# Power grid: M1 rails and M2 followpins, stacked up to M9 straps that also
-# cross every macro and reach its M4 stripes
+# Power grid: M1 rails and M2 followpins, stacked up to M9 straps that are
+# tied together by M8 straps and also reach the macros' M4 stripes
 
 source flow/open.tcl
 flow_read_views
@@ -20,8 +20,19 @@ add_pdn_stripe -grid core -layer M2 -width $pdn(rail_width) -pitch $pdn(rail_pit
 set m9_spacing [expr {$pdn(m9_pitch) / 2 - $pdn(m9_width)}]
 add_pdn_stripe -grid core -layer M9 -width $pdn(m9_width) -spacing $m9_spacing \
   -pitch $pdn(m9_pitch) -offset [expr {$pdn(m9_pitch) / 4}]
+
+# Narrow M8 straps tie the M9 straps together, one in every gap between two
+# rails, each net's strap just above one of its own rails. A strap that lies
+# over a rail, even of its own net, blocks that rail's stack to M9 and leaves
+# the rail unconnected, so every strap keeps clear of the rails. The offset
+# counts to the first strap's centre, the middle of the lowest gap.
+set m8_step [expr {$pdn(rail_pitch) / 2}]
+add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing [expr {$m8_step - $pdn(m8_width)}] \
+  -pitch $pdn(rail_pitch) -offset [expr {$m8_step / 2}]
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(v8_cut_pitch)
 
 # SRAM macros: their M4 stripes lie inside the obstructed body, so the stacks
 # come down onto them from the M9 straps above.

@@ -38,7 +38,12 @@ set taps(distance) 25
 set pdn(rail_width) 0.018
 set pdn(rail_pitch) 0.54
 set pdn(m9_width) 1.6
-set pdn(m9_pitch) 12.0
+# Two or three M9 straps of each net over every macro, which the macros'
+# current reaches only through M9
+set pdn(m9_pitch) 6.0
+# M8 straps between the rails, 0.048 um clear of the rails' via stacks
+set pdn(m8_width) 0.12
+set pdn(v8_cut_pitch) 0.114
 set pdn(bump_pitch) 40.0
 
 # Scan

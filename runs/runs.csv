@@ -21,6 +21,7 @@ r09,integrated RTL,global route,11.3,0,0.0,,,39474,125035,4080 hold buffers
 r09,integrated RTL,ECO,6.7,0,7.9,,0,39655,128145,extracted; 3110 hold buffers; landing checks pass with flow:unconstrained pending
 r13a,integrated RTL,power grid,,,,,0,,,M8 straps of 0.12 um between the rails tie the 12 um M9 straps; both nets connected
 r13a,integrated RTL,ECO,11.3,0,9.6,,0,39571,127805,extracted; router markers 0 after routing and after the ECO; drop estimate VSS 7.0% VDD 7.8%
+r13a,integrated RTL,sign-off drop,,,,,,,,signoff --only grid and ir: grid passes; static drop VDD 7.96% VSS 7.12% at the east table SRAM
 r13b,integrated RTL,power grid,,,,,0,,,M9 straps every 6 um for each net over the r13a mesh; both nets connected
 r13b,integrated RTL,ECO,12.3,0,7.8,,0,39693,129164,extracted; router markers 0 after routing and after the ECO; drop estimate VSS 4.7% VDD 4.7%
 r11,aimed synthesis,synthesis,28,,,,,35353,95960,estimate with the 91% aim; 23294 registers

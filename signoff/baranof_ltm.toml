@@ -84,9 +84,9 @@ reason = "the flops are swapped for scan flops and stitched into 16 chains after
 mode = "func"
 workload = "test=workload"
 # Feed points of a 40 um bump array on each rail's M9 straps, as the grid stage
-# writes them (reports/power_sources.toml) for the frozen outline
-sources.VDD = [["M9", 23.160, 22.160], ["M9", 59.160, 22.160], ["M9", 107.160, 22.160], ["M9", 143.160, 22.160], ["M9", 182.516, 22.160], ["M9", 227.160, 22.160], ["M9", 263.160, 22.160], ["M9", 299.160, 22.160], ["M9", 23.160, 62.160], ["M9", 59.160, 62.160], ["M9", 107.160, 62.160], ["M9", 143.160, 62.160], ["M9", 182.516, 62.160], ["M9", 227.160, 62.160], ["M9", 263.160, 62.160], ["M9", 299.160, 62.160], ["M9", 23.160, 102.160], ["M9", 59.160, 102.160], ["M9", 107.160, 102.160], ["M9", 143.160, 102.160], ["M9", 182.516, 102.160], ["M9", 227.160, 102.160], ["M9", 263.160, 102.160], ["M9", 299.160, 102.160], ["M9", 23.160, 142.160], ["M9", 59.160, 142.160], ["M9", 107.160, 142.160], ["M9", 143.160, 142.160], ["M9", 182.516, 142.160], ["M9", 227.160, 142.160], ["M9", 263.160, 142.160], ["M9", 299.160, 142.160]]
-sources.VSS = [["M9", 17.160, 22.160], ["M9", 65.160, 22.160], ["M9", 101.160, 22.160], ["M9", 137.160, 22.160], ["M9", 185.160, 22.160], ["M9", 221.160, 22.160], ["M9", 257.160, 22.160], ["M9", 305.160, 22.160], ["M9", 17.160, 62.160], ["M9", 65.160, 62.160], ["M9", 101.160, 62.160], ["M9", 137.160, 62.160], ["M9", 185.160, 62.160], ["M9", 221.160, 62.160], ["M9", 257.160, 62.160], ["M9", 305.160, 62.160], ["M9", 17.160, 102.160], ["M9", 65.160, 102.160], ["M9", 101.160, 102.160], ["M9", 137.160, 102.160], ["M9", 185.160, 102.160], ["M9", 221.160, 102.160], ["M9", 257.160, 102.160], ["M9", 305.160, 102.160], ["M9", 17.160, 142.160], ["M9", 65.160, 142.160], ["M9", 101.160, 142.160], ["M9", 137.160, 142.160], ["M9", 185.160, 142.160], ["M9", 221.160, 142.160], ["M9", 257.160, 142.160], ["M9", 305.160, 142.160]]
+# writes them (reports/power_sources.toml) for the frozen outline and grid
+sources.VDD = [["M9", 24.660, 22.160], ["M9", 60.660, 22.160], ["M9", 102.660, 22.160], ["M9", 144.660, 22.160], ["M9", 180.660, 22.160], ["M9", 222.660, 22.160], ["M9", 264.660, 22.160], ["M9", 300.660, 22.160], ["M9", 24.660, 62.160], ["M9", 60.660, 62.160], ["M9", 102.660, 62.160], ["M9", 144.660, 62.160], ["M9", 180.660, 62.160], ["M9", 222.660, 62.160], ["M9", 264.660, 62.160], ["M9", 300.660, 62.160], ["M9", 24.660, 102.160], ["M9", 60.660, 102.160], ["M9", 102.660, 102.160], ["M9", 144.660, 102.160], ["M9", 180.660, 102.160], ["M9", 222.660, 102.160], ["M9", 264.660, 102.160], ["M9", 300.660, 102.160], ["M9", 24.660, 142.160], ["M9", 60.660, 142.160], ["M9", 102.660, 142.160], ["M9", 144.660, 142.160], ["M9", 180.660, 142.160], ["M9", 222.660, 142.160], ["M9", 264.660, 142.160], ["M9", 300.660, 142.160]]
+sources.VSS = [["M9", 21.660, 22.160], ["M9", 63.660, 22.160], ["M9", 99.660, 22.160], ["M9", 141.660, 22.160], ["M9", 183.660, 22.160], ["M9", 219.660, 22.160], ["M9", 261.660, 22.160], ["M9", 303.660, 22.160], ["M9", 21.660, 62.160], ["M9", 63.660, 62.160], ["M9", 99.660, 62.160], ["M9", 141.660, 62.160], ["M9", 183.660, 62.160], ["M9", 219.660, 62.160], ["M9", 261.660, 62.160], ["M9", 303.660, 62.160], ["M9", 21.660, 102.160], ["M9", 63.660, 102.160], ["M9", 99.660, 102.160], ["M9", 141.660, 102.160], ["M9", 183.660, 102.160], ["M9", 219.660, 102.160], ["M9", 261.660, 102.160], ["M9", 303.660, 102.160], ["M9", 21.660, 142.160], ["M9", 63.660, 142.160], ["M9", 99.660, 142.160], ["M9", 141.660, 142.160], ["M9", 183.660, 142.160], ["M9", 219.660, 142.160], ["M9", 261.660, 142.160], ["M9", 303.660, 142.160]]
 
 # The lockup latch between the register-port flops and the core flops of chain 0
 [[allow]]
