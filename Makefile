@@ -37,9 +37,13 @@ ci: ci-function ci-flow
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
 
-# Full rebuild and sign-off, outside CI
+# Full rebuild and sign-off, outside CI: the sign-off command, then the
+# project's own checks, each run even when an earlier one fails
 signoff: finish views picture
-	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/full
+	status=0; \
+	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) --no-print-directory -k checks scan-sim fourstate fourstate-netlist || status=1; \
+	exit $$status
 
 # Reference model, generated cases and the top-level bench in Verilator
 BENCH_BUILD := build/bench
