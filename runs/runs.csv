@@ -26,3 +26,4 @@ r13b,integrated RTL,power grid,,,,,0,,,M9 straps every 6 um for each net over th
 r13b,integrated RTL,ECO,12.3,0,7.8,,0,39693,129164,extracted; router markers 0 after routing and after the ECO; drop estimate VSS 4.7% VDD 4.7%
 r11,aimed synthesis,synthesis,28,,,,,35353,95960,estimate with the 91% aim; 23294 registers
 r11,aimed synthesis,ECO,0.0,0,0.0,0,0,,131113,3640 hold buffers in the ECO; sign-off stopped after structure and crossings failed on the configuration
+r12,final RTL,ECO,15.7,0,7.6,0,0,39610,127765,sign-off: slack LVS equivalence crossings pass; drop VSS 24.2% and port skew 85.3 ps open
