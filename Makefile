@@ -24,7 +24,7 @@ help:
 # Lint of the RTL with the macro models
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module $(TOP) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(RTL_FILES)
+	  --top-module $(TOP) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv $(RTL_FILES)
 
 # Unit benches, each against its part of the reference model
 UNIT_BENCHES := front back grid seam ctrl
@@ -49,7 +49,7 @@ signoff: finish views picture
 BENCH_BUILD := build/bench
 MODEL_SOURCES := model/ltm_common.c model/front.c model/back.c model/grid.c model/seam.c
 BENCH_RUNS := workload core_reset reg_reset backpressure stream_errors collisions short_blanking config output_hold geometry seam_edges dark_cells
-BENCH_SOURCES := $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/ltm_tb.sv
+BENCH_SOURCES := $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/ltm_tb.sv
 
 $(BENCH_BUILD)/ltm_gen: model/ltm_gen.c model/ltm_model.h
 	mkdir -p $(BENCH_BUILD)

@@ -4,6 +4,7 @@
   "rtl/ltm_pkg.sv",
   "rtl/baranof_ltm.sv",
   "rtl/ltm_carry_save.sv",
+  "rtl/ltm_clock_gate.sv",
   "rtl/ltm_color_lane.sv",
   "rtl/ltm_frame_ctrl.sv",
   "rtl/ltm_gain_cache.sv",

@@ -250,6 +250,7 @@ module baranof_ltm #(
     .LANES (LANES)
   ) u_grid (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (core_rst),
     .cfg          (cfg),
     .tone         (tone),
@@ -270,6 +271,7 @@ module baranof_ltm #(
   // overlap histogram, solver and lens tables
   ltm_seam u_seam (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .rst                     (core_rst),
     .rst_early               (core_rst_early),
     .cfg                     (cfg),

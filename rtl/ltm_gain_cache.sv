@@ -298,6 +298,23 @@ module ltm_gain_cache (
   assign read_after = (read_next == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_next + 2'd1;
   assign first_load = load_pending & (stored >= 2'd2);
 
+  // Index 3 never occurs; it selects entry 0 so that no read leaves the queue.
+  logic [127:0] queue_head;
+  logic [127:0] queue_second;
+
+  always_comb begin
+    case (read_index)
+      2'd1:    queue_head = queue[1];
+      2'd2:    queue_head = queue[2];
+      default: queue_head = queue[0];
+    endcase
+    case (read_next)
+      2'd1:    queue_second = queue[1];
+      2'd2:    queue_second = queue[2];
+      default: queue_second = queue[0];
+    endcase
+  end
+
   logic column_written;
 
   assign column_written = blend_valid & blend_upper;
@@ -348,10 +365,10 @@ module ltm_gain_cache (
   // window of two columns
   always_ff @(posedge clk) begin
     if (step_window | pair_load) begin
-      left_column <= pair_load ? queue[read_index] : right_column;
+      left_column <= pair_load ? queue_head : right_column;
     end
     if (take_column | pair_load) begin
-      right_column <= take_column ? queue[read_index] : queue[read_next];
+      right_column <= take_column ? queue_head : queue_second;
     end
   end
 

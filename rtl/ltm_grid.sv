@@ -9,6 +9,7 @@ module ltm_grid #(
   parameter int LANES = 2
 ) (
   input  logic                  clk,
+  input  logic                  scan_en,
   input  logic                  rst,
   input  ltm_pkg::cfg_t         cfg,
   input  ltm_pkg::tone_t        tone,
@@ -379,6 +380,7 @@ module ltm_grid #(
   for (genvar z = 0; z < LUMA_BINS; z++) begin : g_bank
     ltm_grid_bank u_bank (
       .clk          (clk),
+      .scan_en      (scan_en),
       .ram_ce       (ram_ce),
       .ram_we       (ram_we),
       .ram_addr     (ram_addr),
@@ -515,6 +517,7 @@ module ltm_grid #(
   // gain store
   ltm_grid_gains u_gains (
     .clk          (clk),
+    .scan_en      (scan_en),
     .rst          (rst),
     .in_valid     (gain_valid),
     .in_gain      (gain),

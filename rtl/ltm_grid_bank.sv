@@ -5,6 +5,7 @@
 // the low register, and a clear loads zero into both before the clear writes.
 module ltm_grid_bank (
   input  logic        clk,
+  input  logic        scan_en,
 
   // macro port, shared by all banks
   input  logic        ram_ce,
@@ -48,6 +49,7 @@ module ltm_grid_bank (
 
   ltm_sram_256x128 u_ram (
     .clk   (clk),
+    .scan_en (scan_en),
     .ce    (ram_ce),
     .we    (ram_we),
     .addr  (ram_addr),

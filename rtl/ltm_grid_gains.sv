@@ -3,6 +3,7 @@
 // and are packed eight to a word, so every eighth gain writes one word.
 module ltm_grid_gains (
   input  logic          clk,
+  input  logic          scan_en,
   input  logic          rst,
 
   // gains from the tone curve
@@ -77,6 +78,7 @@ module ltm_grid_gains (
 
     ltm_sram_256x128 u_ram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (ce),
       .we    (we),
       .addr  (addr),

@@ -6,6 +6,7 @@
 // once the frame is closed.
 module ltm_hist (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst,
   input  logic             rst_early,
 
@@ -336,6 +337,7 @@ module ltm_hist (
   for (genvar m = 0; m < 6; m++) begin : g_macro
     ltm_sram_256x64 u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (macro_ce[m]),
       .we    (macro_we[m]),
       .addr  (macro_addr[m/2]),

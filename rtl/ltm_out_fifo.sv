@@ -41,6 +41,7 @@ module ltm_out_fifo #(
   logic [COUNT_W-1:0] store_count;
   logic [WIDTH-1:0]   store [STORE];
   logic [WIDTH-1:0]   skid_in;
+  logic [WIDTH-1:0]   store_head;
 
   assign skid_room = skid_count != 2'd2;
   assign store_empty = store_count == '0;
@@ -48,7 +49,8 @@ module ltm_out_fifo #(
   assign bypass = skid_room & store_empty & in_valid;
   assign skid_load = take_store | bypass;
   assign store_write = in_valid & !bypass;
-  assign skid_in = store_empty ? in_data : store[read_index];
+  assign store_head = (read_index < INDEX_W'(STORE)) ? store[read_index] : store[0];
+  assign skid_in = store_empty ? in_data : store_head;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < STORE; i++) begin

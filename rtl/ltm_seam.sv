@@ -4,6 +4,7 @@
 // reopens the overlap port, and writes a new back set of lens tables.
 module ltm_seam (
   input  logic                 clk,
+  input  logic                 scan_en,
   input  logic                 rst,
   input  logic                 rst_early,
   input  ltm_pkg::cfg_t        cfg,
@@ -47,6 +48,7 @@ module ltm_seam (
 
   ltm_hist u_hist (
     .clk                     (clk),
+    .scan_en                 (scan_en),
     .rst                     (rst),
     .rst_early               (rst_early),
     .ovl_in_tdata            (ovl_in_tdata),
@@ -93,6 +95,7 @@ module ltm_seam (
 
   ltm_table_store u_tables (
     .clk         (clk),
+    .scan_en     (scan_en),
     .rst         (rst),
     .write_en    (table_we),
     .write_addr  (table_addr),

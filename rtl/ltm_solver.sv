@@ -209,7 +209,7 @@ module ltm_solver (
   // bin words reach the lanes five cycles after their read
   always_ff @(posedge clk) begin
     if ((state == BATCH) & (tau >= 5'd3) & (tau < 5'd7)) begin
-      bin_word <= capture[group];
+      bin_word <= (group < 3'd6) ? capture[group] : capture[0];
     end
   end
 

@@ -1,6 +1,7 @@
 // Single-port 256x128 macro wrapper
 module ltm_sram_256x128 (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -8,8 +9,19 @@ module ltm_sram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // The macro is clocked only in cycles with an access, since its clock pin
+  // draws power on every edge.
+  ltm_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (scan_en),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -1,6 +1,7 @@
 // Lens tables: two macros as front and back sets, swapped between frames
 module ltm_table_store (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
 
   // solver side, back set
@@ -62,6 +63,7 @@ module ltm_table_store (
   for (genvar m = 0; m < 2; m++) begin : g_macro
     ltm_sram_256x128 u_sram (
       .clk   (clk),
+      .scan_en (scan_en),
       .ce    (macro_ce[m]),
       .we    (macro_we[m]),
       .addr  (macro_addr[m]),
