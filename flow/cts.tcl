@@ -8,17 +8,48 @@ flow_open $build/3_3_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Macro clock pins off the tree
+# The driver of a clock net and the branch it belongs to: the clock port or
+# the clock gate above it, through buffers only. An inverter ends the search,
+# so no sink is ever moved across a change of polarity.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+proc branch_of {net} {
+  while 1 {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} { return [$inst getName] }
+    if {![string match BUF* $master]} { return "" }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
+    }
+    if {$net eq "NULL"} { return "" }
+  }
+}
+# Macro clocks off the tree. Where a macro's own clock gate drives its clock
+# pin, the gate's clock pin leaves the tree instead, and the macro stays on
+# the gate.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] eq "clk"} {
-      set pin_box [$iterm getBBox]
-      lappend macro_clocks [list $inst [$iterm getNet] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-      $iterm disconnect
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL"} continue
+  set sink $iterm
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set sink [[$driver getInst] findITerm CLK]
     }
   }
+  set pin_box [$iterm getBBox]
+  lappend macro_clocks [list $inst $sink [$sink getNet] [branch_of [$sink getNet]] [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  $sink disconnect
 }
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew)
@@ -51,33 +82,8 @@ lassign [mean_latency clk] mean count
 set target [expr {$mean - $cts(macro_lead)}]
 puts [format "cts: mean register latency %.1f ps over %d registers, macro target %.1f ps" $mean $count $target]
 
-# A tree buffer fed from the clock port through buffers alone, not behind a gate
-proc ungated_tree_buffer {inst} {
-  set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
-  set net "NULL"
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-  }
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return 0 }
-    set master [[$driver getMaster] getName]
-    if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
-    set net "NULL"
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
-  }
-  return 0
-}
-
-# Each macro takes the ungated tree buffer nearest in latency to the target
-# among those within reach of its clock pin
+# Each macro takes the tree buffer of its own branch nearest in latency to
+# the target among those within reach of its clock pin
 set tree_buffers {}
 foreach candidate [$block getInsts] {
   set output ""
@@ -85,32 +91,38 @@ foreach candidate [$block getInsts] {
     if {[$iterm isOutputSignal]} { set output $iterm }
   }
   if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} continue
-  if {![ungated_tree_buffer $candidate]} continue
+  if {![string match BUF* [[$candidate getMaster] getName]]} continue
+  set branch [branch_of [$output getNet]]
+  if {$branch eq ""} continue
   set latency [latency_at [get_pins [$candidate getName]/[[$output getMTerm] getName]]]
   if {$latency eq ""} continue
-  lappend tree_buffers [list $candidate [$output getNet] $latency]
+  lappend tree_buffers [list $candidate [$output getNet] $latency $branch]
 }
-puts "cts: [llength $tree_buffers] ungated tree buffers"
+puts "cts: [llength $tree_buffers] tree buffers"
 foreach entry $macro_clocks {
-  lassign $entry inst old_net pin_x pin_y
+  lassign $entry inst sink old_net branch pin_x pin_y
+  set want $target
+  if {$sink ne [$inst findITerm clk]} { set want [expr {$target - $cts(macro_gate_delay)}] }
   set best ""
   set best_cost 1e30
   foreach candidate $tree_buffers {
-    lassign $candidate buffer net latency
+    lassign $candidate buffer net latency candidate_branch
+    if {$candidate_branch ne $branch} continue
     lassign [$buffer getLocation] x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $cts(macro_reach)} continue
-    set cost [expr {abs($latency - $target) + 0.2 * $distance}]
+    set cost [expr {abs($latency - $want) + 0.2 * $distance}]
     if {$cost < $best_cost} {
       set best_cost $cost
       set best [list $buffer $net $latency $distance]
     }
   }
-  # Out of reach of every ungated buffer: the nearest one serves
+  # Out of reach of every buffer of its branch: the nearest one serves
   if {$best eq ""} {
     set best_distance 1e30
     foreach candidate $tree_buffers {
-      lassign $candidate buffer net latency
+      lassign $candidate buffer net latency candidate_branch
+      if {$candidate_branch ne $branch} continue
       lassign [$buffer getLocation] x y
       set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
       if {$distance < $best_distance} {
@@ -119,14 +131,18 @@ foreach entry $macro_clocks {
       }
     }
   }
-  lassign $best buffer net latency distance
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] eq "clk"} { $iterm connect $net }
+  # A branch without tree buffers keeps the sink on its own net
+  if {$best eq ""} {
+    $sink connect $old_net
+    puts "cts: [$inst getName] stays on [$old_net getName], no tree buffer in its branch"
+    continue
   }
+  lassign $best buffer net latency distance
+  $sink connect $net
   puts [format "cts: %s on %s, %.1f ps at the buffer, %.0f um away" [$inst getName] [$buffer getName] $latency $distance]
 }
 foreach entry $macro_clocks {
-  set old_net [lindex $entry 1]
+  set old_net [lindex $entry 2]
   if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0} {
     odb::dbNet_destroy $old_net
   }
@@ -147,6 +163,177 @@ while {$port_mean < $mean - $cts(balance_tolerance) && $inserted < 40} {
   lassign [mean_latency reg_clk] port_mean port_count
 }
 puts [format "cts: reg_clk behind %d delay buffers, mean latency %.1f ps over %d registers" $inserted $port_mean $port_count]
+
+# Port registers, found from the ports through repeaters
+proc is_repeater {pin} {
+  regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]
+}
+proc port_loads {net} {
+  set found {}
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+    if {[is_repeater $pin]} {
+      set out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
+      lappend found {*}[port_loads [get_nets -of_objects $out]]
+    } else {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+proc port_driver {net} {
+  set pin [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {[llength $pin] != 1} { return "" }
+  if {[is_repeater $pin]} {
+    set in [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"]
+    return [port_driver [get_nets -of_objects $in]]
+  }
+  return $pin
+}
+proc is_flop_pin {pin} {
+  regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]
+}
+proc port_registers {} {
+  set registers {}
+  foreach port [get_ports -filter "direction==input"] {
+    set name [get_name $port]
+    if {[string match scan_* $name] || $name in {clk reg_clk}} continue
+    foreach pin [port_loads [get_nets [get_name $port]]] {
+      if {[is_flop_pin $pin] && [get_property $pin lib_pin_name] eq "D"} {
+        lappend registers [get_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  foreach port [get_ports -filter "direction==output"] {
+    if {[string match scan_* [get_name $port]]} continue
+    set pin [port_driver [get_nets [get_name $port]]]
+    if {$pin ne "" && [is_flop_pin $pin]} {
+      lappend registers [get_name [get_cells -of_objects $pin]]
+    }
+  }
+  lsort -unique $registers
+}
+
+proc iterm_latency {iterm} {
+  latency_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+# Clock nets by branch, each with the latency at its driver's output
+proc clock_nets_by_branch {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [net_driver $net]
+    if {$driver eq ""} continue
+    set branch [branch_of $net]
+    if {$branch eq ""} continue
+    set latency [iterm_latency $driver]
+    if {$latency eq ""} continue
+    lassign [[$driver getInst] getLocation] x y
+    dict lappend nets $branch [list $net $latency $x $y]
+  }
+  return $nets
+}
+
+# A port register that arrives late moves to an earlier net of its own
+# branch. Where its branch has none early enough, the clock gate above it
+# moves instead, with all of that gate's registers. An early register gets
+# delay buffers. Every move keeps the sink in its branch, so gating is kept.
+proc move_sink {iterm lead nets moved_count} {
+  upvar $moved_count moved
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  set branch [branch_of $net]
+  if {$branch eq "" || ![dict exists $nets $branch]} { return 0 }
+  set driver [net_driver $net]
+  set now [iterm_latency $driver]
+  set want [expr {$now - $lead}]
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+  set best ""
+  set best_cost [expr {abs($lead)}]
+  foreach candidate [dict get $nets $branch] {
+    lassign $candidate other latency x y
+    if {$other eq $net} continue
+    if {[dict exists $moved [$other getName]] && [dict get $moved [$other getName]] >= $::cts(port_moves_per_net)} continue
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$distance > $::cts(port_reach)} continue
+    set cost [expr {abs($latency + 0.1 * $distance - $want)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $other
+    }
+  }
+  if {$best eq "" || $best_cost > 0.5 * abs($lead)} { return 0 }
+  $iterm connect $best
+  dict incr moved [$best getName]
+  return 1
+}
+
+# Port registers behind one clock gate move with it: a gate whose port
+# registers arrive late on average moves to an earlier net of its own branch.
+proc balance_port_gates {mean} {
+  set block [ord::get_db_block]
+  set leads [dict create]
+  foreach name [port_registers] {
+    set clock_pin [[$block findInst $name] findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set branch [branch_of [$clock_pin getNet]]
+    if {$branch in {"" clk reg_clk}} continue
+    set latency [iterm_latency $clock_pin]
+    if {$latency ne ""} { dict lappend leads $branch [expr {$latency - $mean}] }
+  }
+  set nets [clock_nets_by_branch]
+  set moved [dict create]
+  set count 0
+  dict for {gate values} $leads {
+    set lead [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {$lead <= $::cts(port_tolerance)} continue
+    incr count [move_sink [[$block findInst $gate] findITerm CLK] $lead $nets moved]
+  }
+  estimate_parasitics -placement
+  return $count
+}
+
+proc balance_port_registers {mean allow_moves} {
+  set tolerance $::cts(port_tolerance)
+  set block [ord::get_db_block]
+  set nets [clock_nets_by_branch]
+  set moved [dict create]
+  set counts {late 0 early 0 left 0}
+  foreach name [port_registers] {
+    set inst [$block findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    if {[branch_of [$clock_pin getNet]] eq "reg_clk"} continue
+    set latency [iterm_latency $clock_pin]
+    if {$latency eq ""} continue
+    set lead [expr {$latency - $mean}]
+    if {$lead > $tolerance} {
+      if {$allow_moves && [move_sink $clock_pin $lead $nets moved]} {
+        dict incr counts late
+      } else {
+        dict incr counts left
+      }
+    } elseif {$lead < -$tolerance} {
+      set steps [expr {int(ceil(-$lead / $::cts(delay_step)))}]
+      for {set step 0} {$step < $steps} {incr step} {
+        insert_buffer -buffer_cell $::cts(delay_buffer) -load_pins [get_pins $name/CLK] \
+          -buffer_name port_clock_delay -net_name port_clock_delay
+      }
+      dict incr counts early
+    }
+  }
+  estimate_parasitics -placement
+  return $counts
+}
+
+lassign [mean_latency clk] mean count
+puts "cts: port registers, [balance_port_gates $mean] clock gates moved earlier"
+# Moves load the nets they go to, so the second pass only adds delay
+foreach {pass allow_moves} {1 1 2 0} {
+  set counts [balance_port_registers $mean $allow_moves]
+  puts "cts: port registers, pass $pass: [dict get $counts late] moved earlier,\
+    [dict get $counts early] delayed, [dict get $counts left] left late"
+}
 
 # Port budgets follow the tree from here on
 flow_reread_constraints

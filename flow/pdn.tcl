@@ -31,7 +31,7 @@ add_pdn_stripe -grid core -layer M8 -width $pdn(m8_width) -spacing [expr {$m8_st
   -pitch $pdn(rail_pitch) -offset [expr {$m8_step / 2}]
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9}
+add_pdn_connect -grid core -layers {M2 M9} -max_columns $pdn(rail_stack_cuts)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $pdn(v8_cut_pitch)
 
 # SRAM macros: their M4 stripes lie inside the obstructed body, so the stacks
@@ -50,38 +50,103 @@ foreach net {VDD VSS} {
 file mkdir $build/reports
 drt::check_drc -output_file $build/reports/2_4_pdn_drc.rpt
 
-# Feed points for the static drop analysis: a bump array of the given pitch,
-# each point moved onto the nearest M9 strap of its own net that spans it.
-# Straps are cut short beside some macros, so the nearest one by x alone can
-# end below or above the point.
+# Feed points for the static drop analysis, where the chip's grid lands on
+# the block. The pad array is centred on the die with VDD and VSS pads in a
+# checkerboard, and each pad feeds every M9 strap of its own net that lies
+# whole under it, at one point a strap. Straps are cut short beside some
+# macros, so the point moves along its strap to stay on it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set sources [open $build/reports/power_sources.toml w]
+set die [$block getDieArea]
+set strap_half [expr {$pdn(m9_width) / 2}]
 foreach net {VDD VSS} {
-  set straps {}
+  set straps($net) {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9" && [$box getDY] > [$box getDX]} {
-        lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+        lappend straps($net) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
           [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
       }
     }
   }
-  set points {}
-  for {set y [expr {[$core yMin] / double($dbu) + $pdn(bump_pitch) / 2}]} {$y < [$core yMax] / double($dbu)} {set y [expr {$y + $pdn(bump_pitch)}]} {
-    for {set x [expr {[$core xMin] / double($dbu) + $pdn(bump_pitch) / 2}]} {$x < [$core xMax] / double($dbu)} {set x [expr {$x + $pdn(bump_pitch)}]} {
-      set nearest ""
-      foreach strap $straps {
-        lassign $strap strap_x strap_low strap_high
-        if {$y < $strap_low || $y > $strap_high} continue
-        if {$nearest eq "" || abs($strap_x - $x) < abs($nearest - $x)} { set nearest $strap_x }
-      }
-      if {$nearest eq ""} { error "pdn: no $net strap on M9 spans y = $y" }
-      lappend points [format {["M9", %.3f, %.3f]} $nearest $y]
+  set points($net) {}
+  set pads($net) 0
+}
+
+# The array reaches over the whole core
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set columns [expr {int(ceil(($core_width - $pdn(pad_size)) / $pdn(pad_pitch))) + 1}]
+set rows [expr {int(ceil(($core_height - $pdn(pad_size)) / $pdn(pad_pitch))) + 1}]
+set first_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu - ($columns - 1) * $pdn(pad_pitch) / 2}]
+set first_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu - ($rows - 1) * $pdn(pad_pitch) / 2}]
+set pad_half [expr {$pdn(pad_size) / 2}]
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    set x [expr {$first_x + $column * $pdn(pad_pitch)}]
+    set y [expr {$first_y + $row * $pdn(pad_pitch)}]
+    set fed 0
+    foreach strap $straps($net) {
+      lassign $strap strap_x strap_low strap_high
+      if {$strap_x - $strap_half < $x - $pad_half || $strap_x + $strap_half > $x + $pad_half} continue
+      if {$strap_high < $y - $pad_half || $strap_low > $y + $pad_half} continue
+      set point_y [expr {min(max($y, $strap_low + $strap_half), $strap_high - $strap_half)}]
+      lappend points($net) [list $strap_x $point_y]
+      incr fed
+    }
+    if {$fed} { incr pads($net) }
+  }
+}
+puts [format "pdn: pad array of %d x %d at %.1f um, first pad at (%.3f, %.3f)" $columns $rows $pdn(pad_pitch) $first_x $first_y]
+
+# Every macro, and every channel of rows between two macros side by side,
+# must have feed points of both nets, or its current has to run along its
+# straps to the next pad
+set regions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend regions [list [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set halo [expr {round($floorplan(macro_halo) * $dbu)}]
+foreach macro $regions {
+  lassign $macro name left low right high
+  set neighbour ""
+  foreach other $regions {
+    lassign $other - other_left other_low
+    if {$other_low == $low && $other_left > $right && ($neighbour eq "" || $other_left < [lindex $neighbour 1])} {
+      set neighbour $other
     }
   }
-  puts $sources "sources.$net = \[[join $points {, }]\]"
+  if {$neighbour ne "" && [lindex $neighbour 1] - $right > 2 * $halo} {
+    lappend regions [list "the channel east of $name" [expr {$right + $halo}] $low \
+      [expr {[lindex $neighbour 1] - $halo}] [expr {min($high, [lindex $neighbour 4])}]]
+  }
+}
+foreach region $regions {
+  lassign $region name left low right high
+  foreach net {VDD VSS} {
+    set over 0
+    foreach point $points($net) {
+      lassign $point x y
+      if {$x * $dbu > $left && $x * $dbu < $right && $y * $dbu > $low && $y * $dbu < $high} { incr over }
+    }
+    if {!$over} { error "pdn: no $net feed point over $name" }
+  }
+}
+puts "pdn: feed points of both nets over [llength $regions] macros and channels"
+
+set sources [open $build/reports/power_sources.toml w]
+foreach net {VDD VSS} {
+  set entries {}
+  foreach point $points($net) {
+    lappend entries [format {["M9", %.3f, %.3f]} {*}$point]
+  }
+  puts "pdn: $net $pads($net) pads, [llength $entries] feed points"
+  puts $sources "sources.$net = \[[join $entries {, }]\]"
 }
 close $sources
 

@@ -32,6 +32,18 @@ proc clock_root {iterm} {
   return ""
 }
 
+# The clock gate that drives a clock pin, or nothing for an ungated flop
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match ICGx* [[[$driver getInst] getMaster] getName]]} {
+      return [[$driver getInst] getName]
+    }
+  }
+  return ""
+}
+
 proc location {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -63,7 +75,7 @@ dict for {name inst} $by_name {
     lappend members [dict get $by_name $second]
     dict set paired $second 1
   }
-  lappend units($root) [list {*}[location $inst] $members]
+  lappend units($root) [list {*}[location $inst] $members [gate_of [pin_of $inst CLK]]]
 }
 set total [expr {[llength [dict keys $by_name]]}]
 set reg_count 0
@@ -92,14 +104,41 @@ for {set k 0} {$k < $chains} {incr k} {
   lappend bands $band
 }
 
-# Out east along the lower half of a band, back west along the upper half
+# Out east along the lower half of a band, back west along the upper half.
+# The flops of one clock gate in a band follow each other, as one group at
+# the group's centre, so that most links join flops of one gated branch and
+# need no hold buffers for the skew between branches.
 proc serpentine {band} {
-  set band [lsort -integer -index 1 $band]
-  set half [expr {[llength $band] / 2}]
-  set out [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
-  set back [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+  set groups [dict create]
+  set index 0
+  foreach unit $band {
+    set gate [lindex $unit 3]
+    set key [expr {$gate eq "" ? "flop $index" : "gate $gate"}]
+    dict lappend groups $key $unit
+    incr index
+  }
+  set clusters {}
+  dict for {key members} $groups {
+    set x 0.0
+    set y 0.0
+    foreach unit $members {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+    }
+    set count [llength $members]
+    lappend clusters [list [expr {round($x / $count)}] [expr {round($y / $count)}] $members]
+  }
+  set clusters [lsort -integer -index 1 $clusters]
+  set half [expr {[llength $clusters] / 2}]
+  set out [lsort -integer -index 0 [lrange $clusters 0 [expr {$half - 1}]]]
+  set back [lsort -integer -decreasing -index 0 [lrange $clusters $half end]]
   set order {}
-  foreach unit [concat $out $back] { lappend order {*}[lindex $unit 2] }
+  foreach cluster $out {
+    foreach unit [lsort -integer -index 0 [lindex $cluster 2]] { lappend order {*}[lindex $unit 2] }
+  }
+  foreach cluster $back {
+    foreach unit [lsort -integer -decreasing -index 0 [lindex $cluster 2]] { lappend order {*}[lindex $unit 2] }
+  }
   return $order
 }
 

@@ -37,14 +37,19 @@ set taps(distance) 25
 # Power grid
 set pdn(rail_width) 0.018
 set pdn(rail_pitch) 0.54
-set pdn(m9_width) 1.6
-# Two or three M9 straps of each net over every macro, which the macros'
-# current reaches only through M9
-set pdn(m9_pitch) 6.0
+# Straps of 1 um and wider need 1 um of spacing along their length
+set pdn(m9_width) 1.4
+# Five straps of each net in every pad pitch, so that each macro and each
+# channel between macros has straps of both nets whole under some pad
+set pdn(m9_pitch) 4.8
+# The rails draw a few microamperes a stack, so a narrow stack serves and
+# leaves most of the M3 to M7 tracks under the straps to the router
+set pdn(rail_stack_cuts) 6
 # M8 straps between the rails, 0.048 um clear of the rails' via stacks
 set pdn(m8_width) 0.12
 set pdn(v8_cut_pitch) 0.114
-set pdn(bump_pitch) 40.0
+set pdn(pad_size) 16.0
+set pdn(pad_pitch) 24.0
 
 # Scan
 set scan(chains) 16
@@ -66,8 +71,13 @@ set cts(max_skew) 25
 set cts(clock_layer) M5
 set cts(macro_lead) 40
 set cts(macro_reach) 60
+set cts(macro_gate_delay) 20
 set cts(delay_buffer) BUFx4f_ASAP7_75t_L
 set cts(balance_tolerance) 10
+set cts(port_tolerance) 10
+set cts(port_reach) 60
+set cts(port_moves_per_net) 4
+set cts(delay_step) 12
 
 # Routing
 set route(signal_layers) M2-M7

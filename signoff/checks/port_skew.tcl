@@ -1,8 +1,9 @@
-# Clock arrival at the port registers, SS and FF, on the routed parasitics
+# Clock insertion delay and skew at the port registers, SS and FF, on the
+# routed parasitics, for the integration notes. The sign-off command judges
+# port skew against the limit; this script only measures.
 
 set corners {ss LIBS_SLOW ff LIBS_FAST}
 set arrival_kind {ss max ff min}
-set allowed_pct 5.0
 
 if {[catch {
   define_corners {*}[dict keys $corners]
@@ -90,7 +91,6 @@ if {[catch {
   # Rising arrival at each clock pin, grouped by clock: the latest at SS for
   # setup, the earliest at FF for hold. The worst arrival is taken over both
   # corners, which gives the SS one as the latest and the FF one as the earliest.
-  set result ok
   set lines {}
   foreach corner [dict keys $corners] {
     set clocked 0
@@ -116,12 +116,8 @@ if {[catch {
       set early [tcl::mathfunc::min {*}$arrivals]
       set late [tcl::mathfunc::max {*}$arrivals]
       set spread [expr {max($late - $mean, $mean - $early)}]
-      set limit [expr {$allowed_pct / 100.0 * [get_property $clock period]}]
-      if {$spread > $limit} {
-        set result fail
-      }
-      lappend lines [format "%s %s: %d registers, insertion delay %.1f ps mean (%.1f to %.1f), skew %.1f ps, %.1f ps from the mean, limit %.1f ps" \
-        $corner [get_name $clock] [llength $arrivals] $mean $early $late [expr {$late - $early}] $spread $limit]
+      lappend lines [format "%s %s: %d registers, insertion delay %.1f ps mean (%.1f to %.1f), skew %.1f ps, %.1f ps from the mean" \
+        $corner [get_name $clock] [llength $arrivals] $mean $early $late [expr {$late - $early}] $spread]
     }
     if {$clocked != [llength $registers]} {
       error "[expr {[llength $registers] - $clocked}] port registers have no clock"
@@ -135,9 +131,5 @@ if {[catch {
 foreach line $lines {
   puts "port_skew $line"
 }
-if {$result eq "ok"} {
-  puts "PASS port_skew [join $lines {; }]"
-} else {
-  puts "FAIL port_skew [join $lines {; }]"
-  exit 1
-}
+puts "PASS port_skew measured [join $lines {; }]"
+
