@@ -48,25 +48,32 @@ check-port_skew:
 # Hand-off views against the layout: the LEF's pins against the routed DEF
 # and the GDS, and each corner's Liberty arcs against the routed netlist with
 # its parasitics at that corner
-CHECKS_VIEW_CORNERS = ss:slow ff:fast
+CHECKS_VIEW_CORNERS = ss ff
+checks_view_lib = $(CHECKS_VIEWS)/baranof_ltm_$(if $(filter ss,$(1)),slow,fast).lib
+
+# One corner: the netlist and the view, timed the same way
+views-timing-%: FORCE
+	@mkdir -p $(CHECKS_BUILD)/views
+	@for source in reference model; do \
+	  rm -f $(CHECKS_BUILD)/views/$${source}_$*.txt; \
+	  $(CHECKS_LIB_ENV) CHECK_CORNER=$* CHECK_SOURCE=$$source CHECK_BUILD=$(CHECKS_BUILD)/views \
+	  CHECK_OUT=$(CHECKS_BUILD)/views/$${source}_$*.txt CHECK_SDC=$(SDC_FUNC) \
+	  CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_LIBERTY=$(call checks_view_lib,$*) \
+	  sta -no_init -no_splash -exit signoff/checks/views_timing.tcl > $(CHECKS_BUILD)/views/$${source}_$*.log 2>&1 || \
+	    { grep '^FAIL' $(CHECKS_BUILD)/views/$${source}_$*.log || echo "FAIL views_timing $$source $* did not run"; exit 1; }; \
+	done
+	@python3 signoff/checks/views_compare.py $* $(CHECKS_BUILD)/views/reference_$*.txt \
+	  $(CHECKS_BUILD)/views/model_$*.txt > $(CHECKS_BUILD)/views/compare_$*.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/views/compare_$*.log || echo "FAIL views_timing $* no verdict"; \
+	  grep -qE '^PASS ' $(CHECKS_BUILD)/views/compare_$*.log && test $$status -eq 0
+
 check-views:
 	@mkdir -p $(CHECKS_BUILD)/views
 	@status=0; \
 	$(CHECKS_PYTHON) signoff/checks/views_pins.py $(CHECKS_VIEWS)/baranof_ltm.lef $(FLOW_BUILD)/7_1_fill.def \
 	  $(FLOW_BUILD)/7_2_final.gds > $(CHECKS_BUILD)/views/pins.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/views/pins.log || { echo "FAIL views_pins no verdict"; status=1; }; \
-	for pair in $(CHECKS_VIEW_CORNERS); do corner=$${pair%%:*}; view=$${pair##*:}; \
-	  for source in reference model; do \
-	    $(CHECKS_LIB_ENV) CHECK_CORNER=$$corner CHECK_SOURCE=$$source CHECK_BUILD=$(CHECKS_BUILD)/views \
-	    CHECK_OUT=$(CHECKS_BUILD)/views/$${source}_$$corner.txt CHECK_SDC=$(SDC_FUNC) \
-	    CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_LIBERTY=$(CHECKS_VIEWS)/baranof_ltm_$$view.lib \
-	    sta -no_init -no_splash -exit signoff/checks/views_timing.tcl > $(CHECKS_BUILD)/views/$${source}_$$corner.log 2>&1 || \
-	      { grep '^FAIL' $(CHECKS_BUILD)/views/$${source}_$$corner.log || echo "FAIL views_timing $$source $$corner did not run"; status=1; }; \
-	  done; \
-	  python3 signoff/checks/views_compare.py $$corner $(CHECKS_BUILD)/views/reference_$$corner.txt \
-	    $(CHECKS_BUILD)/views/model_$$corner.txt > $(CHECKS_BUILD)/views/compare_$$corner.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/views/compare_$$corner.log || { echo "FAIL views_timing $$corner no verdict"; status=1; }; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix views-timing-,$(CHECKS_VIEW_CORNERS)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS views"; else echo "FAIL views"; fi; exit $$status
 
 # Latency figures of the last bench run

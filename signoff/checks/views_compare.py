@@ -9,6 +9,9 @@ import sys
 TOLERANCE_PS = 5.0
 TOLERANCE_SHARE = 0.03
 ARC_KINDS = ("setup", "hold", "output_max", "output_min")
+# The reset pins are bounded by a max delay and have no hold check, which the
+# view does not express as arcs, so they are left out
+EXCEPTION_PORTS = ("rst_n", "reg_rst_n")
 
 
 def read(path):
@@ -28,7 +31,8 @@ def read(path):
 def main(corner, reference_path, model_path):
     reference = read(reference_path)
     model = read(model_path)
-    arcs = {key: value for key, value in reference.items() if key[2] in ARC_KINDS}
+    arcs = {key: value for key, value in reference.items()
+            if key[2] in ARC_KINDS and key[0] not in EXCEPTION_PORTS}
     faults = []
     worst = (0.0, None)
     for key, value in sorted(arcs.items()):
@@ -41,7 +45,7 @@ def main(corner, reference_path, model_path):
         if abs(difference) > max(TOLERANCE_PS, TOLERANCE_SHARE * abs(value)):
             faults.append(f"{' '.join(key)}: view {model[key]:.1f} ps, netlist {value:.1f} ps")
     for key in sorted(model):
-        if key[2] in ARC_KINDS and key not in arcs:
+        if key[2] in ARC_KINDS and key[0] not in EXCEPTION_PORTS and key not in arcs:
             faults.append(f"{' '.join(key)}: in the view, not in the netlist")
     kinds = {kind: sum(1 for key in arcs if key[2] == kind) for kind in ARC_KINDS}
     counts = ", ".join(f"{count} {kind}" for kind, count in kinds.items())

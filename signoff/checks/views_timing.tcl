@@ -53,6 +53,8 @@ if {[catch {
     link_design baranof_ltm
     read_spef $::env(CHECK_SPEF)
     read_sdc $sdc
+    # The views carry no derate, since the chip applies its own to the block
+    unset_timing_derate
   } else {
     # The view is timed as the chip sees it, as one cell in a wrapper
     read_liberty $::env(CHECK_LIBERTY)
@@ -70,7 +72,6 @@ if {[catch {
     read_verilog $wrapper
     link_design views_top
     read_sdc $sdc
-    # The view already carries the block's derates
     unset_timing_derate
   }
   set_propagated_clock [all_clocks]
