@@ -260,3 +260,45 @@ and the frame start gate against the solver held.
      - low
      - The flags are masked as the output register loads.
      - ``fourstate``
+
+Macro clock gates
+-----------------
+
+The clock gate in front of each macro changes the clock plan, so it was taken
+through the same kind of cases before the flow was run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-26
+     - The gate's clock pin is early (DR-13), so ``ce`` has less than a
+       cycle to reach the gate's enable. A late ``ce`` would drop the edge of
+       a write or a read.
+     - medium
+     - ``ce`` comes from registers of the unit's access schedule, and the
+       gate's enable check is part of sign-off timing at every corner.
+     - sign-off timing (gating checks), every bench run
+   * - DR-27
+     - In a cycle without an access the macro now sees no edge, so its data
+       output holds the last read instead of going unknown. A unit that took
+       read data later than the cycle after the read would pass in
+       simulation and fail with another macro model.
+     - low
+     - No unit does. The bench's macro models still make the data unknown
+       after an edge with ``ce`` low, which the shift mode gives, and every
+       capture register loads only in the cycle after its read.
+     - every bench run, ``fourstate``
+   * - DR-28
+     - Three selects (the gain cache queue of 3, the output FIFO store of 17,
+       the solver capture of 6) have indices that can name a missing entry,
+       so simulation could read x and equivalence had to treat those reads
+       as don't-cares.
+     - low
+     - Each select names an existing entry for every index.
+     - equivalence without don't-cares, ``fourstate``

@@ -52,8 +52,28 @@ uncertainty of 3% of each period (20.4 ps on ``clk`` in ``func``, 150 ps at
 stay inside those figures.
 
 The Liberty views give the clock insertion from the ``clk`` pin to the
-block's registers at each corner. The chip balances its tree to that figure,
-which comes from the routed run behind the views and is recorded in runs/.
+block's registers at each corner, and the chip balances its tree to that
+figure. The table gives it at the port registers, from the routed netlist
+and its parasitics of run r17 (``make check-port_skew``). Skew is the spread
+between the earliest and the latest port register.
+
+============  ======  =========  =============  ================  =======
+clock         corner  registers  mean delay     range             skew
+============  ======  =========  =============  ================  =======
+``clk``       SS      777        337.7 ps       323.7-345.6 ps    21.9 ps
+``clk``       FF      777        179.5 ps       173.2-185.1 ps    12.0 ps
+``reg_clk``   SS      71         370.4 ps       367.9-371.2 ps    3.3 ps
+``reg_clk``   FF      71         188.2 ps       184.1-188.7 ps    4.7 ps
+============  ======  =========  =============  ================  =======
+
+Over all registers the sign-off run of r17 reads 345 ps of mean insertion
+delay and 37.4 ps of skew for ``clk`` at SS, with the port registers within
+17.1 ps of the mean. The ``reg_clk`` tree is small, so its root waits behind
+delay buffers until its registers come near the core registers' mean (at
+the port registers 33 ps later at SS and 9 ps later at FF in r17), which is
+what ``shift`` needs of the two clocks. The chip must therefore bring
+``clk`` and ``reg_clk`` to the block's pins on one edge in ``shift``, within
+the 100 ps stated above.
 Every port budget below counts from the mean clock arrival at the block's
 port registers, not from the clock pin.
 
@@ -155,15 +175,53 @@ cycles.
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS, over the whole
-outline. The chip feeds each rail on those straps at points no further apart
-than 40 um, which is how sign-off judges the block's drop. From those points
-the block's static drop at TT stays within 3% of the supply (21 mV at 0.70
-V) on each rail, with each 256x128 macro taken at 1.6 mW and each 256x64 at
-0.9 mW. That 3% is the block's share of the chip's budget. The chip's own
-drop from its bumps to the feed points adds to it, so the chip's grid must
-hold its part within what is left of the chip-level limit. The measured drop
-and power come from the sign-off run recorded in runs/.
+The block's supply pins are its M9 straps, which run south to north over the
+whole core. They are 1.4 um wide, and each net has one every 4.8 um, with
+each VSS strap 2.4 um east of a VDD strap. The chip feeds them from above
+through an array of pads that covers the whole block, and the block's drop
+is signed off with exactly that array. A pad lands on every strap of its own
+net that lies whole under it, which is two or three straps.
+
+==========================  ===================================================
+feed array                  value
+==========================  ===================================================
+pad                         16 x 16 um, landing on the M9 straps
+pitch                       24 um in x and in y (five strap pitches)
+pads                        15 columns x 8 rows, centred on the die
+first pad (south-west)      VDD, centred at (2.964, 2.670) um
+nets                        checkerboard, VDD where column + row is even
+pads a rail                 60 VDD, 60 VSS
+feed points                 168 on VDD straps, 172 on VSS straps
+==========================  ===================================================
+
+The outer pads hang about 5 um over the die edge, so that the pads reach
+over every macro and every channel between macros. Only the part of a pad
+that lies over a strap feeds the block. The grid stage writes the points,
+one on each strap under each pad, into its power sources report, and the
+sign-off configuration lists the same points. A pad array of another pitch
+or phase needs the block's straps to be placed again, because at some
+alignments a macro or a channel of cells gets no strap of one net under any
+pad (run r16).
+
+The chip's pads must carry about 3 mA each on average and up to about 7 mA
+over the macro rows, at the sign-off power of 123 mW (176 mA a rail at
+0.70 V). The static drop inside the block is budgeted at 2.2% of the supply
+(15 mV) on each rail, from the pads to the worst cell or macro pin. That
+leaves 0.8% (6 mV) of the chip's 3% per rail for the chip's own grid and
+bumps, up to these pads. The measured figures and the run that made them
+are in the table.
+
+=====  ====================  =======================  ======
+rail   drop in the block     worst place              run
+=====  ====================  =======================  ======
+VDD    1.11% (7.8 mV)        histogram SRAM 4         r16
+VSS    2.13% (14.9 mV)       histogram SRAM 1         r16
+=====  ====================  =======================  ======
+
+These figures take the macros at their own Liberty power with 1.6 mW added
+to each 256x128 and 0.9 mW to each 256x64, as the specification asks, so
+about 98 of the 123 mW are in the 18 macros. They are therefore on the
+pessimistic side, and will fall once the macros' clocks are gated when idle.
 
 Frame timing
 ------------

@@ -212,8 +212,43 @@ those keep their value while the stage is empty, so an idle multiplier does
 not toggle. Where an operand comes from logic without a gate, it is masked
 with the stage's valid bit.
 
+Each SRAM macro has a clock gate of its own in its wrapper
+(``ltm_clock_gate``, an ``ICGx2_ASAP7_75t_L``), because the macro's clock pin
+draws about 1.3 pJ on every edge whether or not the macro is accessed. At
+1.47 GHz that is about 4 mW a macro, which run r12 measured as 73.5 mW for
+the 18 macros in every window, idle included. The gate's enable is the
+macro's ``ce``, so the macro sees a clock edge exactly in the cycles in which
+it is read or written.
+
+=================  ========  =====================================  ===========================
+gate               macros    enable (high in the cycle before the   covers
+                             edge that it passes)
+=================  ========  =====================================  ===========================
+histogram          6         ``ce`` of the macro, from the          one 256x64 macro each
+                             histogram's even/odd access schedule
+tables             2         ``ce`` of the solver's write or the    one 256x128 macro each
+                             table cache's column read
+grid               8         ``ce`` of the flush read-modify-write  one 256x128 macro each
+                             or the grid processor's pass
+gains              2         ``ce`` of the grid processor's write   one 256x128 macro each
+                             or the gain cache's column read
+=================  ========  =====================================  ===========================
+
+The enable goes through the gate's latch while the clock is low, so ``ce``
+must settle within the first half of the period seen at the gate. Because the
+macro's read data must be taken in the cycle after the read, and the macro
+sees no edge in a cycle without an access, the data output simply holds
+between accesses. The gate stands where the macro's clock pin used to, so the
+clock tree hangs the gate's clock pin on an early leaf near the macro's
+channel (design review DR-13) and the macro's pin sits one gate delay behind
+it, about 20 ps.
+
 Every gate has its test enable on ``scan_en``, so in shift every gate passes
 the clock and every flop shifts.
+
+No coarse gate per unit stands above the register gates yet, so the part of
+the tree that feeds the gates runs in idle too; that is what keeps the idle
+and one-in-four power ratios open (see runs/).
 
 Scan
 ----
@@ -367,36 +402,92 @@ Power grid
 ----------
 
 The cells' VDD and VSS rails on M1 are doubled by M2 followpins. Via stacks
-run from the followpins to vertical M9 straps of 1.6 um, every 6 um for each
-net. Narrow horizontal M8 straps (0.12 um) lie in the gaps between the rails,
-one in every gap with the nets alternating, and join the M9 straps of their
-net at every crossing, so that an M9 strap without a feed point still reaches
-one. A wide M8 strap cannot be used, because a stack can pass no M8 shape on
-its way from a rail to M9, and a rail under an M8 strap would lose every
-stack (runs r10 and r13). M3 to M7 carry no straps over the standard cells,
-only the via stacks, to leave those layers to the signals. A macro's supply pins are M4
-stripes that run across its whole body, inside its M1 to M4 obstruction. The
-stacks for a macro therefore land on those stripes from straps above the
-body, and each macro has straps of both rails on M9 running over it. With
-macros 16.72 um wide, that means a VDD and a VSS strap over each one.
+run from the followpins to vertical M9 straps of 1.4 um, every 4.8 um for
+each net, with each VSS strap 2.4 um east of a VDD strap. Narrow horizontal
+M8 straps (0.12 um) lie in the gaps between the rails, one in every gap with
+the nets alternating, and join the M9 straps of their net at every crossing,
+so that an M9 strap without a feed point still reaches one. A wide M8 strap
+cannot be used, because a stack can pass no M8 shape on its way from a rail
+to M9, and a rail under an M8 strap would lose every stack (runs r10 and
+r13). M3 to M7 carry no straps over the standard cells, only the via stacks,
+to leave those layers to the signals. A macro's supply pins are M4 stripes
+that run across its whole body, inside its M1 to M4 obstruction. The stacks
+for a macro therefore land on those stripes from the M9 straps above the
+body, three or four of each net over every 16.72 um macro.
 
-The block is fed at points on its M9 straps, every 40 um on each rail.
-On a 330 x 165 um outline that is about 8 x 4 points a rail. Static drop is
-judged at TT, with each 256x128 macro taken at 1.6 mW and each 256x64 at
-0.9 mW, and the standard cells at the power of the testbench workload.
+The block is fed from the chip above through a pad array of 16 um pads at
+24 um, centred on the die, with VDD and VSS in a checkerboard. Each pad feeds
+the M9 straps of its net that lie whole under it, at one point a strap.
+Static drop is judged at TT, with each 256x128 macro taken at its Liberty
+power plus 1.6 mW and each 256x64 at its Liberty power plus 0.9 mW, and the
+standard cells at the power of the testbench workload.
 
 ==========================  ===========================================
 quantity                    value
 ==========================  ===========================================
 supply at TT                0.70 V
-drop limit per rail         3% = 21 mV
-macro power                 12 x 1.6 + 6 x 0.9 = 24.6 mW (35 mA)
-feed points                 M9 straps, 40 um pitch, each rail
+drop limit per rail         3% = 21 mV, shared with the chip's grid
+block power (r15)           123 mW = 176 mA a rail
+macros (r15)                98 mW, 8.1 mA a 256x128 and 7.1 mA a 256x64
+standard cells (r15)        25 mW = 35 mA a rail
+M9 per net                  0.401 x 4.8 / 1.4 = 1.37 ohm a square
+M8 per net, across rows     0.401 x 0.54 / 0.12 = 1.8 ohm a square
+feed array                  16 um pads, 24 um pitch, 15 x 8
 ==========================  ===========================================
 
-The 3% is the block's share of the chip's drop budget. The chip's own drop
-from its bumps to these feed points adds to it, which the integration notes
-take up.
+Sizing
+~~~~~~
+
+The resistances are the kit's, as sign-off takes them: 0.401 ohm a square on
+M8 and M9, and per cut 17.2 ohm on V1 to V3, 11.8 on V4 and V5, 8.2 on V6
+and V7, and 6.3 on V8. Most of the current is in the macros, so the grid is
+sized from them.
+
+The densest part of the block is a 256x128 macro, 8.1 mA over 16.72 x 84 um,
+or 5.8 uA/um2. A pad of one net serves 2 x 24 x 24 = 1,152 um2 of the
+checkerboard, which over a macro is 6.7 mA, and it shares that among two or
+three straps, about 2.7 mA each. Along a column of pads the next pad of the
+same net is 48 um away, and a strap of 0.401 / 1.4 = 0.29 ohm/um that
+carries 5.8 uA/um2 x 4.8 um = 28 uA/um between two feeds 48 um apart drops
+0.29 x 28e-6 x 48 x 48 / 8 = 2.3 mV at the midpoint. Since the strap term
+grows with the cube of the pitch, a 40 um pitch would already use 11 mV of
+the 21 mV, before any spreading at the pads or inside the macro.
+
+The pitch is 24 um, five strap pitches, for a second reason. Every macro and
+every channel of cells between a pair of macros (8 um of rows between the
+halos) must have straps of both nets whole under some pad, or its current
+has to run along its straps to the next pad, 40 um or more. A channel has
+one or two straps of each net and a macro three or four, so which of them
+lie under a pad depends on the alignment. With five strap pitches to the pad
+pitch, every macro and every channel of this floorplan has straps of both
+nets under pads at any strap offset. With 6 um straps, no offset served at a
+24 or 30 um pad pitch. The grid stage checks this and stops where a macro or
+channel has no feed point of a net.
+
+The straps are 1.4 um wide, because M9 wires of 1 um and more need 1 um of
+spacing along their whole length, which leaves 2.4 - 1.0 = 1.4 um at this
+pitch. They give 1.37 ohm a square for each net, slightly less than the
+1.5 of the earlier 1.6 um straps at 6 um.
+
+A 256x128 macro has 110 stripes of each net, so its 8.1 mA reaches it
+through about 380 stacks, 21 uA a stack. The stack from M9 down to an M4
+stripe has one row of 24 cuts on V4, one row because the stripe is
+0.096 um wide, one cut on V5 and 14 to 21 cuts on each via above, about
+14 ohm in all, so it drops 0.3 mV. A 256x64 macro has 55 stripes and drops about 0.5 mV in its stacks.
+The default stacks therefore serve, and the drop inside a macro is set by
+its M4 stripes instead.
+
+The rails draw 35 mA from about 14,000 stacks a net, 2.5 uA a stack on
+average. The stacks from the rails are therefore limited to six cuts across
+(about 24 ohm each, 0.06 mV), instead of the full strap width. A full-width
+stack blocks every M3, M5 and M7 track under its strap, over each rail, which
+at 1.4 um in every 2.4 um would close more than half of those layers to the
+router.
+
+The sign-off run of r16 and its estimate are in runs/. The estimate puts
+the worst VSS point on the histogram macros, which lie under one row of pads
+only, and of its 14.7 mV about 12 come from the M9 straps and 6 from the
+macros' M4 stripes, with the two overlapping.
 
 Timing budgets
 --------------

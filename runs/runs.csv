@@ -27,3 +27,12 @@ r13b,integrated RTL,ECO,12.3,0,7.8,,0,39693,129164,extracted; router markers 0 a
 r11,aimed synthesis,synthesis,28,,,,,35353,95960,estimate with the 91% aim; 23294 registers
 r11,aimed synthesis,ECO,0.0,0,0.0,0,0,,131113,3640 hold buffers in the ECO; sign-off stopped after structure and crossings failed on the configuration
 r12,final RTL,ECO,15.7,0,7.6,0,0,39610,127765,sign-off: slack LVS equivalence crossings pass; drop VSS 24.2% and port skew 85.3 ps open
+r15,final RTL,sign-off drop,,,,,,,,signoff --only power and ir: VDD 4.88% (34.2 mV) VSS 4.88% (34.1 mV) at the east table SRAM; 32 feed points a rail at 40 um
+r16,final RTL,power grid,,,,,0,,,M9 straps of 1.4 um every 4.8 um a net; rail stacks six cuts across; 24 um pad array of 15 x 8 gives 168 VDD and 172 VSS feed points
+r16,final RTL,global route,-0.5,-0.5,0.0,,,,,32 gcells over the adjusted capacity (r15: 7944)
+r16,final RTL,ECO,2.5,0,10.2,,0,39654,127086,flow report at SS and FF; router markers 0 after routing and after the ECO
+r16,final RTL,sign-off drop,,,,,,,,signoff --only power ir routing grid macros: VDD 1.11% (7.8 mV) VSS 2.13% (14.9 mV) at the histogram SRAMs; routing grid macros pass
+r15,final RTL,ECO,12.3,0,7.8,,0,,129182,flow report of the base build (commit 0a4391f); 18250 hold buffers of which most serve scan inputs
+r17,macro clock gates,synthesis,,,,,,35227,94686,18 macro clock gates kept by synthesis
+r17,macro clock gates,ECO,1.27,0,9.04,,0,,120233,flow report; 10167 hold buffers; 0 unconstrained endpoints
+r17,macro clock gates,sign-off timing,1.4,0,8.9,,,,,signoff --only timing: slack corners parasitics electrical sdc constrained exceptions pass; port skew 17.1 ps (limit 34)
