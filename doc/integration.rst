@@ -216,12 +216,40 @@ rail   drop in the block     worst place              run
 =====  ====================  =======================  ======
 VDD    1.11% (7.8 mV)        histogram SRAM 4         r16
 VSS    2.13% (14.9 mV)       histogram SRAM 1         r16
+VDD    0.50% (3.5 mV)        standard cells, west     r18
+VSS    0.59% (4.2 mV)        histogram SRAM 1         r18
 =====  ====================  =======================  ======
 
 These figures take the macros at their own Liberty power with 1.6 mW added
-to each 256x128 and 0.9 mW to each 256x64, as the specification asks, so
-about 98 of the 123 mW are in the 18 macros. They are therefore on the
-pessimistic side, and will fall once the macros' clocks are gated when idle.
+to each 256x128 and 0.9 mW to each 256x64, as the specification asks. Run
+r16 is the design before the macro clock gates, in which about 98 of the
+123 mW were in the 18 macros. Run r18 is the released design, whose macros
+are clocked only when accessed. The budget of 2.2% a rail stands, so that a
+later change to the macros' activity does not eat into the chip's share.
+
+Power figures
+~~~~~~~~~~~~~
+
+Power at TT from the testbench's workload, over the windows that the bench
+marks (full load, one valid pixel in four per lane, and idle with the
+clocks running), from the routed netlist of run r17 with its parasitics and
+the activity of a gate-level run of each window (``make
+check-power_ratios``, run r18). The macro column is the SRAM models' own
+Liberty power, without the specification's analysis figures, and rests on
+their typical-only views, so it is an estimate.
+
+=========  ==========  =============  =====  ===========  ======  =====
+window     sequential  combinational  clock  cells total  macros  total
+=========  ==========  =============  =====  ===========  ======  =====
+full       19.60       9.99           13.10  42.69        31.40   74.1
+quarter    6.51        3.73           7.14   17.38        10.10   27.5
+idle       1.67        0.16           5.05   6.88         2.32    9.2
+=========  ==========  =============  =====  ===========  ======  =====
+
+Power is in mW. The standard cells draw 40.7% of full load at one pixel in
+four and 16.1% at idle, against the specification's 40% and 15%, so both
+ratios are still open. Most of the idle power is the clock tree that feeds
+the register clock gates.
 
 Frame timing
 ------------

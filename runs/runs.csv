@@ -36,3 +36,4 @@ r15,final RTL,ECO,12.3,0,7.8,,0,,129182,flow report of the base build (commit 0a
 r17,macro clock gates,synthesis,,,,,,35227,94686,18 macro clock gates kept by synthesis
 r17,macro clock gates,ECO,1.27,0,9.04,,0,,120233,flow report; 10167 hold buffers; 0 unconstrained endpoints
 r17,macro clock gates,sign-off timing,1.4,0,8.9,,,,,signoff --only timing: slack corners parasitics electrical sdc constrained exceptions pass; port skew 17.1 ps (limit 34)
+r18,macro clock gates,sign-off,1.4,0,8.9,,,17760,111832,signoff: every finished check passes (ir 0.50%/0.59%, port skew 17.1 ps); gatesim drc mutants unfinished at landing; own checks power_ratios 40.7%/16.1% and views 1 arc of 3532 fail

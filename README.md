@@ -13,36 +13,51 @@ macros.
 
 ## Targets and results
 
-The block is **not signed off**. The sign-off run on the routed design of
-run r12 (`runs/r12_signoff.rst`), on the RTL of commit 65515d0, passed
-timing at every corner in both modes, LVS, equivalence, crossings,
-structure, placement, routing, the grid's connectivity and the bench, and
-left open the static drop, the clock skew at the port registers and the
-gate-level runs listed in `signoff/pending`, beside the project's own power
-ratios. Figures come from run r12 unless the row names another run. The RTL
-is frozen since run r12; a later RTL change names its reason from a report,
-a review or a failing test.
+The block is **not signed off**: the project's own power ratio check and
+views check are open (see `signoff/pending`). **Release 1.0** is the design of
+commit 8331b91 (RTL of 0537b79, flow of bd772fc) with the documents of the
+commit that carries this README; `doc/release.rst` is its release note. The figures come from run r18, the sign-off run of
+the routed design of run r17, rebuilt by make from the flow of commit bd772fc
+and judged at commit 8331b91 (`runs/r18_release.rst`).
 
 | target | limit | result | status |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +15.7 ps worst slack (func), +1.62 ns (shift) | met |
-| hold at FF and SS, 8 ps uncertainty | 0 ps | +7.6 ps worst slack | met |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +1.4 ps worst slack (func), +1.72 ns (shift) | met |
+| hold at FF and SS, 8 ps uncertainty | 0 ps | +8.9 ps worst slack (FF) | met |
 | register-port clock | 5.0 ns | met in both modes | met |
 | port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off timing and constraint checks pass | met |
-| modes | func, shift with 16 chains | both timed; 16 chains of 1325 or 1326 flops shift intact | met |
-| outline | 2:1, long side west to east, 63% starting utilization | core 337.6 x 169.0 um, die 341.9 x 173.3 um, 62.4% | met, frozen |
-| pins by edge, raw bus in bit order west to east | plan | floorplan check passes | met |
-| routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M1 to M7; supply straps on M9 only | M8 open |
-| static IR drop per rail at TT | 3% | VSS 24.2% on M9 straps alone (r12); VDD 7.96%, VSS 7.12% with the M8 mesh (r13a) | open |
-| SLVT share | at most 28% of cells | 5.2% | met |
-| flops behind clock gates | at least 90% | 96.2% | met |
-| idle power, clocks running | at most 15% of full load | 16.9% | open |
-| one valid pixel in four per lane | at most 40% of full load | 41.2% | open |
-| clock skew at port registers | 5% of the period (34 ps) | 85.3 ps from the mean at SS, 39.8 ps at FF | open |
+| clock skew at port registers | 5% of the period (34 ps) | 17.1 ps from the mean | met |
+| modes | func, shift with 16 chains | both timed; 16 chains of 1455 or 1456 flops shift intact | met |
+| outline | 2:1, long side west to east, 63% starting utilization | die 341.928 x 173.340 um, core 337.6 x 169.0 um, frozen | met |
+| pins by edge, raw bus in bit order west to east | plan | floorplan check passes; LEF, DEF and GDS pins agree | met |
+| routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7; supply straps on M8 and M9 | met |
+| static IR drop per rail at TT | 3% | VDD 0.50%, VSS 0.59% through the 24 um pad array | met |
+| SLVT share | at most 28% of cells | 6.5% | met |
+| flops behind clock gates | at least 90% | 96.4% | met |
+| idle power, clocks running | at most 15% of full load | 16.1% | open |
+| one valid pixel in four per lane | at most 40% of full load | 40.7% | open |
 | pixel latency without backpressure | at most 20 cycles, fixed | 17 cycles for every beat | met |
 | raw pass-through latency | exactly 3 cycles | 3 | met |
 | throughput, two lanes | 2000 pixels per 1000 cycles | 2000 | met |
-| size | about 80,000 placed instances, 18 macros | 127,765 placed cells after the ECO, 18 macros | over the plan |
+| size | about 80,000 placed instances, 18 macros | 94,668 synthesized and 111,832 placed cells, 18 macros | over the plan |
+
+Power at TT from the testbench's workload (run r18, on the routed netlist of
+r17 with its parasitics), in mW; the macros' figure rests on their
+typical-only Liberty views and is an estimate:
+
+| window | sequential | combinational | clock | standard cells | macros | total |
+|---|---|---|---|---|---|---|
+| full load | 19.60 | 9.99 | 13.10 | 42.69 | 31.40 | 74.1 |
+| one pixel in four | 6.51 | 3.73 | 7.14 | 17.38 | 10.10 | 27.5 |
+| idle, clocks running | 1.67 | 0.16 | 5.05 | 6.88 | 2.32 | 9.2 |
+
+The power ratios stay open because the part of the clock tree that feeds
+the register clock gates runs in every cycle; a coarse clock gate per unit,
+which would stop it, is not built. The views check finds one Liberty arc of
+3,532 at SS 5.2 ps off the routed netlist (tolerance 5 ps). The sign-off run
+r18 had passed every check that had finished when it was recorded; the
+gate-level runs, DRC, mutants and the goals, levels, faults and record
+checks had not finished (`runs/r18_release.rst`).
 
 ## Building and testing
 
@@ -52,7 +67,8 @@ layout flow at full size through detailed routing and the ECO stage with its
 own checks, the early sign-off run on the placed design, the floorplan and
 scan check, and the equivalence of the routed netlist with the RTL.
 `make signoff` rebuilds the block from a clean checkout to GDS and hand-off
-views and runs the sign-off command with the project's own checks. Other
+views and runs the sign-off command with the project's own checks, the views
+check among them. Other
 targets are `make bench` (the twelve testbench runs), `make units` (the unit
 benches), `make cases` (regenerates the test cases from the C model), and
 `make synth`, `place`, `cts`, `route`, `eco`, `finish`, `views` and `picture`
