@@ -53,8 +53,6 @@ if {[catch {
     link_design baranof_ltm
     read_spef $::env(CHECK_SPEF)
     read_sdc $sdc
-    # The views carry no derate, since the chip applies its own to the block
-    unset_timing_derate
   } else {
     # The view is timed as the chip sees it, as one cell in a wrapper
     read_liberty $::env(CHECK_LIBERTY)
@@ -89,14 +87,20 @@ foreach port [all_inputs] {
   }
 }
 set outputs [all_outputs]
-set figures {}
-foreach clock {clk reg_clk} {
+# The views' setup and hold arcs carry the block's derates, and their
+# clock-to-output arcs are nominal (run r18), so the netlist is timed with
+# derates for the inputs and without them for the outputs
+proc zero_port_delays {clock inputs outputs} {
   unset_input_delay $inputs
   unset_output_delay $outputs
   set_input_delay 0 -clock [get_clocks $clock] $inputs
   set_output_delay 0 -clock [get_clocks $clock] $outputs
-  set period [get_property [get_clocks $clock] period]
+}
 
+set figures {}
+foreach clock {clk reg_clk} {
+  zero_port_delays $clock $inputs $outputs
+  set period [get_property [get_clocks $clock] period]
   foreach port $inputs {
     set name [get_full_name $port]
     foreach edge {rise fall} {
@@ -111,6 +115,11 @@ foreach clock {clk reg_clk} {
       }
     }
   }
+}
+
+unset_timing_derate
+foreach clock {clk reg_clk} {
+  zero_port_delays $clock $inputs $outputs
   foreach port $outputs {
     set name [get_full_name $port]
     foreach edge {rise fall} {
