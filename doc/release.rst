@@ -49,6 +49,6 @@ a tolerance of 5 ps. The power ratio check fails: the idle and
 one-in-four windows draw more than their limits, because the part of the
 clock tree that feeds the register clock gates keeps running when a unit is
 idle. The fix is a coarse clock gate per unit, which is not built. The sign-off
-run of record had not finished its gate-level runs, DRC and mutants when the
+run of record had not finished DRC and mutants when the
 release was recorded, and ``signoff run --release`` was not tried. The
 figures and the state of every other target are in the README.

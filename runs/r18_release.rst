@@ -22,18 +22,18 @@ Verdict
 
 The run had not ended when this record was committed, because the session
 that ran it had to land first. At that point every check that had finished
-had passed, and the gate-level runs (gatesim), DRC, mutants, goals, levels,
-faults and record were still running or waiting. No verdict of the whole run
+had passed, the gate-level runs among them, and DRC, mutants, goals,
+levels, faults and record were still running or waiting. No verdict of the whole run
 is therefore claimed here, and the block is not signed off: the project's own
 power ratio and views checks fail, as ``signoff/pending`` lists.
 
 The sign-off command
 --------------------
 
-Finished and passed (24): lock, size, placement, structure, design, grid, crossings, lvs, equiv, coverage, electrical, parasitics, corners, slack, macros, rtl, exceptions, constrained, clocks, sdc, power, ir, bench, routing.
+Finished and passed (25): gatesim (24 of 24 gate-level runs), lock, size, placement, structure, design, grid, crossings, lvs, equiv, coverage, electrical, parasitics, corners, slack, macros, rtl, exceptions, constrained, clocks, sdc, power, ir, bench, routing.
 Not applicable (3): rebuilt, frozen, antenna (no view listed under rebuilt, nothing
 frozen, and the kit has no antenna rules). Failed: none.
-Not finished at landing: gatesim, drc, mutants, goals, levels, faults, record.
+Not finished at landing: drc, mutants, goals, levels, faults, record.
 
 The timing figures are those of ``signoff run --only timing`` on the r17
 build (the same DEF): setup +1.4 ps at SS in ``func`` and +1.72 ns in

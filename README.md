@@ -55,9 +55,9 @@ The power ratios stay open because the part of the clock tree that feeds
 the register clock gates runs in every cycle; a coarse clock gate per unit,
 which would stop it, is not built. The views check finds one Liberty arc of
 3,532 at SS 5.2 ps off the routed netlist (tolerance 5 ps). The sign-off run
-r18 had passed every check that had finished when it was recorded; the
-gate-level runs, DRC, mutants and the goals, levels, faults and record
-checks had not finished (`runs/r18_release.rst`).
+r18 had passed every check that had finished when it was recorded, the
+gate-level runs among them; DRC, mutants and the goals, levels, faults and
+record checks had not finished (`runs/r18_release.rst`).
 
 ## Building and testing
 
