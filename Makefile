@@ -66,6 +66,7 @@ cases: $(BENCH_BUILD)/ltm_gen $(BENCH_BUILD)/ltm_run
 
 # ZERODLY warnings come from delays that +period_ns sets at run time.
 $(BENCH_BUILD)/obj/ltm_tb: $(BENCH_SOURCES)
+	mkdir -p $(BENCH_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal --top-module ltm_tb -Mdir $(BENCH_BUILD)/obj -o ltm_tb $(BENCH_SOURCES)
 
 bench: $(BENCH_BUILD)/obj/ltm_tb

@@ -302,3 +302,47 @@ through the same kind of cases before the flow was run on it.
      - low
      - Each select names an existing entry for every index.
      - equivalence without don't-cares, ``fourstate``
+
+Coarse clock gates
+------------------
+
+The coarse gate per unit (implementation plan, Coarse gates) stops the clock
+of whole units, so it was taken through the cases below before the flow was
+run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-29
+     - An enable that misses one load condition of one register below the
+       gate freezes that register in the cycle it should load, which gives
+       a wrong result that only some sequences show, for example a solver
+       start or a status event in the same cycle as nothing else.
+     - high
+     - Each enable is written as the union of the load conditions of the
+       registers below it, reset included, and registers whose condition
+       would have to be named one by one stay on the free clock.
+     - every bench run, the unit benches, mutants
+   * - DR-30
+     - The gate adds a cell delay to the clock of every register below it.
+       Paths between a gated unit and a free one see that as skew, and a
+       port register below a coarse gate would break the port skew limit.
+     - medium
+     - No port register is below a coarse gate; the clock tree builds each
+       gate's own tree, and timing repair sees the skew after the tree.
+     - sign-off timing and clocks (port skew)
+   * - DR-31
+     - The register file's enable takes the pixel input's status events,
+       which are made in the same cycle, and the histogram's enable the
+       solver's access, so these enables have less than a cycle at a gate
+       whose clock pin is early.
+     - low
+     - Both are a few gates from registers; the gate's enable check is part
+       of sign-off timing at every corner.
+     - sign-off timing (gating checks)

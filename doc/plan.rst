@@ -246,9 +246,63 @@ it, about 20 ps.
 Every gate has its test enable on ``scan_en``, so in shift every gate passes
 the clock and every flop shifts.
 
-No coarse gate per unit stands above the register gates yet, so the part of
-the tree that feeds the gates runs in idle too; that is what keeps the idle
-and one-in-four power ratios open (see runs/).
+Coarse gates
+~~~~~~~~~~~~
+
+Run r18 put 4.6 of the 6.9 mW of idle standard-cell power in the clock tree
+that feeds the register gates and the flops without an enable, and another
+0.4 mW in the register gates themselves, which see every edge even when
+closed. A coarse gate per unit therefore stands above the register gates of
+each unit that has long stretches without work. Each is an ``ltm_clock_gate``
+with its test enable on ``scan_en``, and each enable is the union of the
+load conditions of every register below it, so that a register never misses
+a load: outside reset, with the enable low, no register below the gate would
+change. The enables are made from registers and a few gates, and like the
+register gates they must settle while the clock is low at the gate.
+
+=========================  ==============================  ===========================================
+gate (module, instance)    enable                          covers
+=========================  ==============================  ===========================================
+solver (``ltm_seam``,      core reset, solver start or     all of the solver: sequencer, lanes,
+``u_solver_gate``)         solver busy                     products, sums, fit engine, table writer
+register file              core reset, an access in any    staging, shadow and status registers,
+(``ltm_reg_file``,         of its three stages, shadow     frame counter, read data; the three access
+``u_file_gate``)           load, frame start, a status     stage flags stay on the free clock
+                           event
+grid processor             core reset, or the grid         feed chain, luma blur, divider, tone curve
+(``ltm_grid``,             sequence neither idle nor in
+``u_proc_gate``)           a frame
+grid bank, one per bank    capture, adder control or       each bank's read capture, adder controls
+(``ltm_grid``,             write data enable of the        and write data; the macro stays behind its
+``g_bank[z].u_bank_gate``) banks                           own gate on the free clock
+histogram data             a pair in the pipeline, the     read, update and write stages, macro
+(``ltm_hist``,             clear, a solver access or a     address and data, captures; the port's
+``u_data_gate``)           capture                         input register, frame state, phase, ready
+                                                           and stage flags stay on the free clock
+color lanes                a beat in stages 1 to 8         both color lanes, the shared left columns,
+(``ltm_pix_front``,                                        the inner frame flags
+``u_lanes_gate``)
+slice lanes                a beat on ``cl_valid`` or in    both slice lanes and the stage flags
+(``ltm_pix_back``,         stages 1 to 6
+``u_lanes_gate``)
+output store               a store write                   the 17 entries of the output FIFO's store
+(``ltm_out_fifo``,
+``u_store_gate``)
+=========================  ==============================  ===========================================
+
+The register file's gate takes the status events from the pixel input, the
+only enable term that comes from another unit's logic; the others come from
+the unit's own registers.
+
+Registers on a port stay on the free clock (behind their register gate only),
+so that the port registers keep the tree's mean latency and the port skew
+limit: the overlap input register, the pixel input unit, the output
+register and valid of the output FIFO, the raw pass-through and the register
+port's ``reg_clk`` side. The pixel input unit, the two column caches, the
+splat, the gain store and the frame controller have no coarse gate: they
+either run in every window with pixels or hold state that the enable would
+have to name register by register. The raw pass-through is left ungated
+because its first and last stages are port registers.
 
 Scan
 ----

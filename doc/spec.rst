@@ -222,6 +222,21 @@ update bit set, the staging values are copied to the shadow registers that
 the units use, and the bit clears. A geometry change therefore never takes
 effect halfway through a frame, however its writes fall.
 
+Clocking
+--------
+
+``clk`` clocks the core and ``reg_clk`` the register port's own side. Every
+register with a load condition sits behind a register clock gate, every SRAM
+macro behind a gate enabled by its access, and the solver, the register
+file, the grid processor, each grid bank's registers, the histogram's update
+stages, the color lanes, the slice lanes and the output store behind a
+coarse gate per unit. A coarse gate's enable is high in the cycle before
+every edge at which any register below it loads or resets, and low
+otherwise, so a unit without work sees no clock edges. All gates latch their
+enable while the clock is low and take ``scan_en`` as test enable, so in
+shift every gate passes the clock. The implementation plan lists each gate,
+its enable and what it covers.
+
 Resets
 ------
 

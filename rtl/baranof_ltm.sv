@@ -105,6 +105,7 @@ module baranof_ltm #(
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .clk            (clk),
+    .scan_en        (scan_en),
     .core_rst       (core_rst),
     .load_shadow    (load_shadow),
     .frame_start    (frame_start),
@@ -182,6 +183,7 @@ module baranof_ltm #(
     .LANES (LANES)
   ) u_front (
     .clk                (clk),
+    .scan_en            (scan_en),
     .rst                (core_rst),
     .rst_early          (core_rst_early),
     .cfg                (cfg),
@@ -219,6 +221,7 @@ module baranof_ltm #(
     .LANES (LANES)
   ) u_back (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (core_rst),
     .rst_early      (core_rst_early),
     .cfg            (cfg),

@@ -377,9 +377,26 @@ module ltm_grid #(
   logic [32:0] cell_sum [LUMA_BINS][2];
   logic [20:0] cell_count [LUMA_BINS][2];
 
+  // Coarse clock gate of each bank's registers: they load only with a
+  // capture, an adder control or a write data enable. The macro behind its
+  // own gate stays on the free clock.
+  logic bank_enable;
+
+  assign bank_enable = op1_read | control_load | accumulate[0] | accumulate[1];
+
   for (genvar z = 0; z < LUMA_BINS; z++) begin : g_bank
+    logic bank_clk;
+
+    ltm_clock_gate u_bank_gate (
+      .clk         (clk),
+      .enable      (bank_enable),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
     ltm_grid_bank u_bank (
       .clk          (clk),
+      .bank_clk     (bank_clk),
       .scan_en      (scan_en),
       .ram_ce       (ram_ce),
       .ram_we       (ram_we),
@@ -398,13 +415,27 @@ module ltm_grid #(
     );
   end
 
+  // Coarse clock gate of the grid processor: the feed chain, the luma blur,
+  // the divider and the tone curve. They work only between the end of the
+  // gather and the publication of the gains, which waits for the last gain
+  // to be written, so outside reset their clock runs only while the sequence
+  // is neither idle nor in a frame.
+  logic proc_clk;
+
+  ltm_clock_gate u_proc_gate (
+    .clk         (clk),
+    .enable      (rst | ((state != IDLE) & (state != FRAME))),
+    .test_enable (scan_en),
+    .gated_clk   (proc_clk)
+  );
+
   // feed chain of one cell, bins in order; zeros shift in behind bin 7
   logic        feeding;
   logic [2:0]  feed_index;
   logic [32:0] chain_sum [LUMA_BINS];
   logic [20:0] chain_count [LUMA_BINS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge proc_clk) begin
     if (rst) begin
       feeding <= 1'b0;
       feed_index <= '0;
@@ -419,7 +450,7 @@ module ltm_grid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge proc_clk) begin
     if (chain_load) begin
       for (int z = 0; z < LUMA_BINS; z++) begin
         chain_sum[z] <= cell_sum[z][0];
@@ -449,7 +480,7 @@ module ltm_grid #(
   logic [32:0] blur_sum;
   logic [20:0] blur_count;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge proc_clk) begin
     if (chain_load) begin
       previous_sum <= '0;
       previous_count <= '0;
@@ -459,7 +490,7 @@ module ltm_grid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge proc_clk) begin
     if (rst) begin
       outer_valid <= 1'b0;
       blur_valid <= 1'b0;
@@ -469,7 +500,7 @@ module ltm_grid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge proc_clk) begin
     if (feeding) begin
       outer_bin <= feed_index;
       outer_sum <= previous_sum + chain_sum[1];
@@ -479,7 +510,7 @@ module ltm_grid #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge proc_clk) begin
     if (outer_valid) begin
       blur_bin <= outer_bin;
       blur_sum <= outer_sum + {centre_sum, 1'b0};
@@ -494,7 +525,7 @@ module ltm_grid #(
   logic [15:0] gain;
 
   ltm_grid_divider u_divider (
-    .clk       (clk),
+    .clk       (proc_clk),
     .rst       (rst),
     .in_valid  (blur_valid),
     .in_bin    (blur_bin),
@@ -505,7 +536,7 @@ module ltm_grid #(
   );
 
   ltm_grid_tone u_tone (
-    .clk       (clk),
+    .clk       (proc_clk),
     .rst       (rst),
     .tone      (tone),
     .in_valid  (value_valid),

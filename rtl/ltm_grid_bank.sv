@@ -3,8 +3,11 @@
 // sums to its half of the word just read and passes the other half through.
 // The grid processor gathers the weighted neighbours of one cell at a time into
 // the low register, and a clear loads zero into both before the clear writes.
+// The macro runs on clk behind its own gate, the registers on bank_clk, which
+// the grid gates while none of them loads.
 module ltm_grid_bank (
   input  logic        clk,
+  input  logic        bank_clk,
   input  logic        scan_en,
 
   // macro port, shared by all banks
@@ -58,7 +61,7 @@ module ltm_grid_bank (
   );
 
   // read capture
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (capture) begin
       read_sum[0] <= read_data[32:0];
       read_count[0] <= read_data[53:33];
@@ -77,7 +80,7 @@ module ltm_grid_bank (
   logic [5:0]       select [PARTS];
   logic [PARTS-1:0] high;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (control_load) begin
       for (int p = 0; p < PARTS; p++) begin
         keep[p] <= next_keep;
@@ -137,7 +140,7 @@ module ltm_grid_bank (
   assign result_count = base_count + term_count;
 
   // write data, the sum into its half and the read word or zero into the other
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (accumulate[0]) begin
       for (int i = 0; i < 33; i++) begin
         cell_sum[0][i] <= sum_high[i] ? other_sum[i] : result_sum[i];
@@ -146,7 +149,7 @@ module ltm_grid_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge bank_clk) begin
     if (accumulate[1]) begin
       for (int i = 0; i < 33; i++) begin
         cell_sum[1][i] <= sum_high[i] ? result_sum[i] : other_sum[i];

@@ -186,6 +186,22 @@ module ltm_hist (
     end
   end
 
+  // Coarse clock gate of the update stages, the macro port's address and
+  // data and the captures. Each of them loads only with a pair in the
+  // pipeline, in the clear, with a solver access or with a capture, so their
+  // clock runs only then. The input register of the port, the frame state,
+  // the phase, the ready flop, the stage flags and the macro enables stay on
+  // the free clock, so the port's registers keep the tree's mean latency.
+  logic data_clk;
+
+  ltm_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (input_valid | read_valid | update_valid | write_valid |
+                  (state == CLEAR) | access_en | (|capture_en)),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
   // pair pipeline data
   always_ff @(posedge clk) begin
     if (accept) begin
@@ -193,7 +209,7 @@ module ltm_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (phase & input_valid) begin
       read_pair <= input_pair;
     end
@@ -201,7 +217,7 @@ module ltm_hist (
 
   // The pair in the update stage writes two cycles after this read and the pair in
   // the write stage one cycle after it, so both are compared with the pair read now.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (~phase & read_valid) begin
       read_after_gap <= ~update_valid;
       for (int ch = 0; ch < 3; ch++) begin
@@ -218,7 +234,7 @@ module ltm_hist (
   // word sources as one-hot selects, one set per channel to keep the fan-out low
   // The word of the pair two ahead sits in the write data register after a gap and
   // in the older copy otherwise.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (phase & read_valid) begin
       update_pair <= read_pair;
       select_newer <= read_hit_newer | (read_hit_older & {3{read_after_gap}});
@@ -228,7 +244,7 @@ module ltm_hist (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge data_clk) begin
     if (phase & update_valid) begin
       write_bins <= {update_pair[76:72], update_pair[32 +: 4], update_pair[20 +: 4], update_pair[8 +: 4]};
     end
@@ -244,7 +260,7 @@ module ltm_hist (
                            | ({64{select_low[ch]}} & capture[2*ch]);
 
     ltm_hist_update u_update (
-      .clk     (clk),
+      .clk     (data_clk),
       .enable  (~phase & update_valid),
       .word    (update_word[ch]),
       .value_a (update_pair[12*ch+11:12*ch]),
@@ -252,7 +268,7 @@ module ltm_hist (
       .updated (updated_word[ch])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (load_result) begin
         older_wdata[ch] <= macro_wdata[ch];
       end
@@ -320,13 +336,13 @@ module ltm_hist (
   end
 
   for (genvar ch = 0; ch < 3; ch++) begin : g_port
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (load_addr[ch]) begin
         macro_addr[ch] <= next_addr[ch];
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (load_wdata[ch]) begin
         macro_wdata[ch] <= next_wdata[ch];
       end
@@ -345,7 +361,7 @@ module ltm_hist (
       .rdata (macro_rdata[m])
     );
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
       if (capture_en[m]) begin
         capture[m] <= macro_rdata[m];
       end

@@ -11,6 +11,7 @@ module ltm_out_fifo #(
   parameter int DEPTH = 19
 ) (
   input  logic             clk,
+  input  logic             scan_en,
   input  logic             rst,
   input  logic             rst_early,
   input  logic             in_valid,
@@ -52,7 +53,19 @@ module ltm_out_fifo #(
   assign store_head = (read_index < INDEX_W'(STORE)) ? store[read_index] : store[0];
   assign skid_in = store_empty ? in_data : store_head;
 
-  always_ff @(posedge clk) begin
+  // Coarse clock gate of the store: it is written only when the skid is
+  // full or the store holds beats, so at full rate without back-pressure its
+  // clock does not run.
+  logic store_clk;
+
+  ltm_clock_gate u_store_gate (
+    .clk         (clk),
+    .enable      (store_write),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  always_ff @(posedge store_clk) begin
     for (int i = 0; i < STORE; i++) begin
       if (store_write && write_index == INDEX_W'(i)) begin
         store[i] <= in_data;

@@ -7,6 +7,7 @@ module ltm_pix_back #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst,
   input  logic                rst_early,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -203,7 +204,19 @@ module ltm_pix_back #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Coarse clock gate of the slice lanes and the stage flags. Each of their
+  // registers loads with cl_valid or the valid bit of one of stages 1 to 6,
+  // so their clock runs only while a beat is in those stages.
+  logic lanes_clk;
+
+  ltm_clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (cl_valid | (|stage_valid[STAGES-1:1])),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
+
+  always_ff @(posedge lanes_clk) begin
     if (cl_valid) begin
       stage_sof[1] <= cl_sof;
       stage_eol[1] <= cl_eol;
@@ -221,7 +234,7 @@ module ltm_pix_back #(
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     ltm_slice_lane u_lane (
-      .clk          (clk),
+      .clk          (lanes_clk),
       .stage_valid  ({stage_valid[STAGES-1:1], cl_valid}),
       .rgb_in       (cl_rgb[36*l +: 36]),
       .luma_in      (cl_luma[12*l +: 12]),
@@ -241,6 +254,7 @@ module ltm_pix_back #(
     .DEPTH (OUT_DEPTH)
   ) u_out (
     .clk       (clk),
+    .scan_en   (scan_en),
     .rst       (rst),
     .rst_early (rst_early),
     .in_valid  (stage_valid[STAGES]),

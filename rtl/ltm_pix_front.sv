@@ -7,6 +7,7 @@ module ltm_pix_front #(
   parameter int LANES = 2
 ) (
   input  logic                clk,
+  input  logic                scan_en,
   input  logic                rst,
   input  logic                rst_early,
   input  ltm_pkg::cfg_t       cfg,
@@ -154,8 +155,21 @@ module ltm_pix_front #(
     end
   end
 
+  // Coarse clock gate of the color lanes, the shared left columns and the
+  // inner frame flags. Each of their registers loads with the valid bit of
+  // one of stages 1 to 8, so their clock runs only while a beat is in those
+  // stages. The stage valids and the output flags stay on the free clock.
+  logic lanes_clk;
+
+  ltm_clock_gate u_lanes_gate (
+    .clk         (clk),
+    .enable      (|valid[8:1]),
+    .test_enable (scan_en),
+    .gated_clk   (lanes_clk)
+  );
+
   for (genvar s = 2; s <= 8; s++) begin : g_flags
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lanes_clk) begin
       if (valid[s-1]) begin
         sof[s] <= sof[s-1];
         eol[s] <= eol[s-1];
@@ -188,7 +202,7 @@ module ltm_pix_front #(
   logic [5:0][16:0] base_3;
 
   for (genvar p = 0; p < 6; p++) begin : g_base
-    always_ff @(posedge clk) begin
+    always_ff @(posedge lanes_clk) begin
       if (valid[1]) begin
         base_2[p] <= {(p % 2 == 1) & pair_low[p][15], pair_low[p]};
       end
@@ -201,7 +215,7 @@ module ltm_pix_front #(
   // color lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     ltm_color_lane u_lane (
-      .clk        (clk),
+      .clk        (lanes_clk),
       .valid      (valid[8:1]),
       .pixel      (stage_pixel[36*l +: 36]),
       .weight     (stage_weight[l]),

@@ -7,6 +7,7 @@ module ltm_reg_file #(
   parameter int LANES = 2
 ) (
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic                           rst,
 
   // access from the port
@@ -113,7 +114,20 @@ module ltm_reg_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Coarse clock gate of the register file. Outside reset, a register here
+  // loads only with an access in one of its three stages, a shadow load, a
+  // frame start or a status event, so its clock runs only then. The three
+  // access stage flags above stay on the free clock.
+  logic file_clk;
+
+  ltm_clock_gate u_file_gate (
+    .clk         (clk),
+    .enable      (rst | access_valid | decode_valid | read_valid | load_shadow | frame_start | (|status_set)),
+    .test_enable (scan_en),
+    .gated_clk   (file_clk)
+  );
+
+  always_ff @(posedge file_clk) begin
     if (access_valid) select <= hit;
   end
 
@@ -121,7 +135,7 @@ module ltm_reg_file #(
   assign tone_index = access_addr[7:2];
 
   // staging registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       staging <= CFG_RESET;
     end else begin
@@ -141,7 +155,7 @@ module ltm_reg_file #(
 
     assign tone_write = write_enable && select[SEL_TONE] && tone_index == 6'(i);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge file_clk) begin
       if (rst) begin
         staging_tone[i] <= GAIN_ONE;
       end else if (tone_write) begin
@@ -151,7 +165,7 @@ module ltm_reg_file #(
   end
 
   // shadow registers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       cfg <= CFG_RESET;
     end else if (load_shadow) begin
@@ -159,7 +173,7 @@ module ltm_reg_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       tone <= TONE_RESET;
     end else if (load_shadow) begin
@@ -171,7 +185,7 @@ module ltm_reg_file #(
   // stands for are loaded at the next gate.
   assign update_set = write_enable && select[SEL_CONTROL] && access_wdata[0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       update_pending <= 1'b0;
     end else if (update_set || load_shadow) begin
@@ -179,7 +193,7 @@ module ltm_reg_file #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       configured <= 1'b0;
     end else if (load_shadow) begin
@@ -190,7 +204,7 @@ module ltm_reg_file #(
   // Sticky status. An event in the cycle of its clear wins.
   assign status_clear = write_enable && select[SEL_STATUS] ? access_wdata[STATUS_W-1:0] : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       status <= '0;
     end else if (|status_set || |status_clear) begin
@@ -199,7 +213,7 @@ module ltm_reg_file #(
   end
 
   // frame counter
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (rst) begin
       frame_count <= '0;
     end else if (frame_start) begin
@@ -226,14 +240,14 @@ module ltm_reg_file #(
 
   assign tone_read = select[SEL_TONE] ? staging_tone[tone_index] : '0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (decode_valid) begin
       misc_data <= register_read;
       tone_data <= tone_read;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge file_clk) begin
     if (read_valid) response_data <= access_write ? '0 : misc_data | 32'(tone_data);
   end
 

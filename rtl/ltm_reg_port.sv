@@ -14,6 +14,7 @@ module ltm_reg_port #(
 
   // core side
   input  logic                           clk,
+  input  logic                           scan_en,
   input  logic                           core_rst,
   input  logic                           load_shadow,
   input  logic                           frame_start,
@@ -83,6 +84,7 @@ module ltm_reg_port #(
     .LANES (LANES)
   ) u_file (
     .clk            (clk),
+    .scan_en        (scan_en),
     .rst            (core_rst),
     .access_valid   (access_valid),
     .access_write   (access_write),

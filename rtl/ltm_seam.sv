@@ -74,8 +74,20 @@ module ltm_seam (
   // start gate cannot load new registers between the frame end and the start.
   assign solver_busy = solver_running | (frame_closed & ~set_ready);
 
+  // Coarse clock gate of the solver. Every solver register holds its value
+  // outside reset while the solver is idle and not being started, so its
+  // clock runs only from the start to the done cycle and in reset.
+  logic solver_clk;
+
+  ltm_clock_gate u_solver_gate (
+    .clk         (clk),
+    .enable      (rst | solver_start | solver_running),
+    .test_enable (scan_en),
+    .gated_clk   (solver_clk)
+  );
+
   ltm_solver u_solver (
-    .clk          (clk),
+    .clk          (solver_clk),
     .rst          (rst),
     .ridge        (cfg.ridge),
     .weight_cap   (cfg.weight_cap),
