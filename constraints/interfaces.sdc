@@ -73,9 +73,12 @@ set_output_delay {*}$core_edge -min 0 $scan_outputs
 # each path needs only a bound of one period of its own domain and no hold check.
 # rst_n also gets an input delay against clk, as reg_rst_n has against
 # reg_clk, because the layout timer counts an endpoint reached only from an
-# unclocked input as unconstrained even under a max delay.
+# unclocked input as unconstrained even under a max delay. That input delay
+# counts from the mean clock arrival, so the bound of one period keeps the
+# clock latency at the synchronizer too; with the latency ignored there, the
+# bound would shrink by every picosecond of insertion delay.
 set_input_delay {*}$core_edge -max 270 [get_ports rst_n]
 set_input_delay {*}$core_edge -min 0 [get_ports rst_n]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -from [get_ports rst_n]
 set_max_delay [get_property [get_clocks reg_clk] period] -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
