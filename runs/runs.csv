@@ -37,3 +37,6 @@ r17,macro clock gates,synthesis,,,,,,35227,94686,18 macro clock gates kept by sy
 r17,macro clock gates,ECO,1.27,0,9.04,,0,,120233,flow report; 10167 hold buffers; 0 unconstrained endpoints
 r17,macro clock gates,sign-off timing,1.4,0,8.9,,,,,signoff --only timing: slack corners parasitics electrical sdc constrained exceptions pass; port skew 17.1 ps (limit 34)
 r18,macro clock gates,sign-off,1.4,0,8.9,,,17760,111832,signoff: every finished check passes (ir 0.50%/0.59%, port skew 17.1 ps); gatesim drc mutants unfinished at landing; own checks power_ratios 40.7%/16.1% and views 1 arc of 3532 fail
+r19,coarse clock gates,synthesis,,,,,,35180,93498,commit 9ba5a15; 23294 registers
+r19,coarse clock gates,ECO,12.1,0,26.1,,0,38872,116836,flow report; about 7060 hold buffers; tree mean 368.3 ps at the clock stage
+r19,coarse clock gates,sign-off timing,17.5,0,5.8,,,,,signoff --only timing group: all 8 pass; port skew 24.8 ps (limit 34); clock skew 40.1 ps; clock slew 54.0 ps; power_ratios 38.1%/9.9% pass
