@@ -54,23 +54,25 @@ stay inside those figures.
 The Liberty views give the clock insertion from the ``clk`` pin to the
 block's registers at each corner, and the chip balances its tree to that
 figure. The table gives it at the port registers, from the routed netlist
-and its parasitics of run r17 (``make check-port_skew``). Skew is the spread
+and its parasitics of run r19 (``make check-port_skew``). Skew is the spread
 between the earliest and the latest port register.
 
 ============  ======  =========  =============  ================  =======
 clock         corner  registers  mean delay     range             skew
 ============  ======  =========  =============  ================  =======
-``clk``       SS      777        337.7 ps       323.7-345.6 ps    21.9 ps
-``clk``       FF      777        179.5 ps       173.2-185.1 ps    12.0 ps
-``reg_clk``   SS      71         370.4 ps       367.9-371.2 ps    3.3 ps
-``reg_clk``   FF      71         188.2 ps       184.1-188.7 ps    4.7 ps
+``clk``       SS      777        352.5 ps       345.1-359.1 ps    14.0 ps
+``clk``       FF      777        185.6 ps       180.8-189.3 ps    8.5 ps
+``reg_clk``   SS      71         385.7 ps       384.9-386.2 ps    1.4 ps
+``reg_clk``   FF      71         196.2 ps       195.4-196.8 ps    1.3 ps
 ============  ======  =========  =============  ================  =======
 
-Over all registers the sign-off run of r17 reads 345 ps of mean insertion
-delay and 37.4 ps of skew for ``clk`` at SS, with the port registers within
-17.1 ps of the mean. The ``reg_clk`` tree is small, so its root waits behind
+Over all registers the sign-off timing of r19 reads 336 ps of mean clock
+arrival and 40.1 ps of skew for ``clk`` at SS, with the port registers
+within 24.8 ps of the mean. The coarse clock gates (implementation plan,
+Coarse gates) put the registers of gated units behind two gates, and the
+tree balances the rest against them. The ``reg_clk`` tree is small, so its root waits behind
 delay buffers until its registers come near the core registers' mean (at
-the port registers 33 ps later at SS and 9 ps later at FF in r17), which is
+the port registers 33 ps later at SS and 11 ps later at FF in r19), which is
 what ``shift`` needs of the two clocks. The chip must therefore bring
 ``clk`` and ``reg_clk`` to the block's pins on one edge in ``shift``, within
 the 100 ps stated above.
@@ -232,24 +234,24 @@ Power figures
 
 Power at TT from the testbench's workload, over the windows that the bench
 marks (full load, one valid pixel in four per lane, and idle with the
-clocks running), from the routed netlist of run r17 with its parasitics and
+clocks running), from the routed netlist of run r19 with its parasitics and
 the activity of a gate-level run of each window (``make
-check-power_ratios``, run r18). The macro column is the SRAM models' own
+check-power_ratios`` on the r19 build, RTL of commit 9c8a88a). The macro column is the SRAM models' own
 Liberty power, without the specification's analysis figures, and rests on
 their typical-only views, so it is an estimate.
 
 =========  ==========  =============  =====  ===========  ======  =====
 window     sequential  combinational  clock  cells total  macros  total
 =========  ==========  =============  =====  ===========  ======  =====
-full       19.60       9.99           13.10  42.69        31.40   74.1
-quarter    6.51        3.73           7.14   17.38        10.10   27.5
-idle       1.67        0.16           5.05   6.88         2.32    9.2
+full       19.20       10.10          11.00  40.30        31.40   71.8
+quarter    6.08        3.77           5.50   15.35        10.10   25.5
+idle       1.17        0.13           2.68   3.98         2.32    6.3
 =========  ==========  =============  =====  ===========  ======  =====
 
-Power is in mW. The standard cells draw 40.7% of full load at one pixel in
-four and 16.1% at idle, against the specification's 40% and 15%, so both
-ratios are still open. Most of the idle power is the clock tree that feeds
-the register clock gates.
+Power is in mW. The standard cells draw 38.1% of full load at one pixel in
+four and 9.9% at idle, against the specification's 40% and 15%. Before the
+coarse clock gates (run r18) they drew 40.7% and 16.1%, most of the idle
+power being the clock tree that feeds the register clock gates.
 
 Frame timing
 ------------
