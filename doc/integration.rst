@@ -220,13 +220,17 @@ VDD    1.11% (7.8 mV)        histogram SRAM 4         r16
 VSS    2.13% (14.9 mV)       histogram SRAM 1         r16
 VDD    0.50% (3.5 mV)        standard cells, west     r18
 VSS    0.59% (4.2 mV)        histogram SRAM 1         r18
+VDD    0.40% (2.8 mV)        clock tree buffer        r20
+VSS    0.71% (5.0 mV)        clock tree buffer        r20
 =====  ====================  =======================  ======
 
 These figures take the macros at their own Liberty power with 1.6 mW added
 to each 256x128 and 0.9 mW to each 256x64, as the specification asks. Run
 r16 is the design before the macro clock gates, in which about 98 of the
-123 mW were in the 18 macros. Run r18 is the released design, whose macros
-are clocked only when accessed. The budget of 2.2% a rail stands, so that a
+123 mW were in the 18 macros. Run r18 is the first design whose macros
+are clocked only when accessed, and run r20 the released design, with the
+coarse clock gates; its worst points are clock tree buffers in the east half
+of the core. The budget of 2.2% a rail stands, so that a
 later change to the macros' activity does not eat into the chip's share.
 
 Power figures
@@ -339,3 +343,23 @@ setting the bit and the load would be loaded with the rest, which is the one
 way to split a geometry change across frames. ``FRAME_COUNT`` counts frame
 starts, and the sticky ``STATUS`` bits report stream errors and are cleared
 by writing 1.
+
+What was run and what was not
+-----------------------------
+
+Every figure in these notes comes from the routed design of run r19, which
+the sign-off run r20 rebuilt from a fresh clone of the release commit (the
+same DEF). The sign-off command runs every check on it (``runs/r20_release.rst``
+gives the state of each), and the project's own checks ran on the same
+build: SLVT share, gated flops, port insertion delay, power ratios,
+latency, the scan shift through all 16 chains, the four-state runs of the
+RTL and the netlist, and the views check. The views check is the one that
+fails (``signoff/pending``): at SS six Liberty arcs of pixel inputs differ
+from the routed netlist by more than 5 ps.
+
+Timing paths that touch an SRAM, the macros' power and with it the IR drop
+rest on the SRAMs' typical-only views and are estimates. Power figures come
+from a gate-level run without cell delays, so glitch power is left out. No
+flat timing with the chip's top level was run, and no dynamic drop or
+electromigration analysis was run; the kit's technology files carry no
+current limits.

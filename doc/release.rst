@@ -35,20 +35,24 @@ How it was built and checked
 command and then the project's own checks (SLVT share, gated flops, port
 insertion delay, the views against the layout, power ratios, latency, the
 scan shift through every chain and the four-state runs). The run of record
-for this release is ``runs/r18_release.rst``, which compares its figures
-line by line with the README's table.
+for this release is ``runs/r20_release.rst``: ``make signoff`` in a fresh
+clone of the release commit, with ``signoff run --release`` beside it on the
+same build. It compares its figures line by line with the README's table.
+
+An earlier candidate, the design of commit 8331b91 (run r18), was recorded
+before the coarse clock gates were built. It missed the power ratios and
+was not handed over; release 1.0 is the design with the coarse gates.
 
 What is open
 ------------
 
-The block is not signed off while any row stays in ``signoff/pending``. The
-release is the design of commit 8331b91 (RTL of commit 0537b79, flow of
-commit bd772fc). At release 1.0 two of the project's own checks are open. The
-views check finds one Liberty arc at SS 5.2 ps off the routed netlist, against
-a tolerance of 5 ps. The power ratio check fails: the idle and
-one-in-four windows draw more than their limits, because the part of the
-clock tree that feeds the register clock gates keeps running when a unit is
-idle. The fix is a coarse clock gate per unit, which is not built. The sign-off
-run of record had not finished DRC and mutants when the
-release was recorded, and ``signoff run --release`` was not tried. The
-figures and the state of every other target are in the README.
+The block is not signed off while any row stays in ``signoff/pending``.
+Release 1.0 is the design of commit f8d47c7 (RTL of commit 9c8a88a, flow and
+constraints of commit 9ba5a15). One of the project's own checks is open: the
+views check finds six Liberty arcs of four pixel inputs at SS up to 12.1 ps
+off the routed netlist, against a tolerance of 5 ps, and the error depends on
+the input slew. The power ratios, open in the earlier candidate, pass with
+the coarse clock gates (38.1% and 9.9%). The sign-off run of record had not
+finished DRC, mutants and the levels, goals, faults and record checks when
+the release was recorded, nor had ``signoff run --release``; the state of
+every other target is in the README.

@@ -13,51 +13,54 @@ macros.
 
 ## Targets and results
 
-The block is **not signed off**: the project's own power ratio check and
-views check are open (see `signoff/pending`). **Release 1.0** is the design of
-commit 8331b91 (RTL of 0537b79, flow of bd772fc) with the documents of the
-commit that carries this README; `doc/release.rst` is its release note. The figures come from run r18, the sign-off run of
-the routed design of run r17, rebuilt by make from the flow of commit bd772fc
-and judged at commit 8331b91 (`runs/r18_release.rst`).
+The block is **not signed off**: the sign-off run of the release build
+(run r20, `make signoff` in a fresh clone of commit f8d47c7) has passed every
+check that had finished when it was recorded, and the project's own views check is open (see
+`signoff/pending`). **Release 1.0** is the design of commit f8d47c7 (RTL of
+9c8a88a, flow and constraints of 9ba5a15) with the documents of the commit
+that carries this README; `doc/release.rst` is its release note. The figures
+come from run r19, the routed design that r20 rebuilt byte for byte, and
+from the checks of r20 (`runs/r19_coarse_gates.rst`, `runs/r20_release.rst`).
 
 | target | limit | result | status |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +1.4 ps worst slack (func), +1.72 ns (shift) | met |
-| hold at FF and SS, 8 ps uncertainty | 0 ps | +8.9 ps worst slack (FF) | met |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +17.5 ps worst slack (func), +1.96 ns (shift) | met |
+| hold at FF and SS, 8 ps uncertainty | 0 ps | +5.8 ps worst slack (FF) | met |
 | register-port clock | 5.0 ns | met in both modes | met |
 | port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off timing and constraint checks pass | met |
-| clock skew at port registers | 5% of the period (34 ps) | 17.1 ps from the mean | met |
+| clock skew at port registers | 5% of the period (34 ps) | 24.8 ps from the mean | met |
 | modes | func, shift with 16 chains | both timed; 16 chains of 1455 or 1456 flops shift intact | met |
 | outline | 2:1, long side west to east, 63% starting utilization | die 341.928 x 173.340 um, core 337.6 x 169.0 um, frozen | met |
 | pins by edge, raw bus in bit order west to east | plan | floorplan check passes; LEF, DEF and GDS pins agree | met |
 | routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7; supply straps on M8 and M9 | met |
-| static IR drop per rail at TT | 3% | VDD 0.50%, VSS 0.59% through the 24 um pad array | met |
-| SLVT share | at most 28% of cells | 6.5% | met |
-| flops behind clock gates | at least 90% | 96.4% | met |
-| idle power, clocks running | at most 15% of full load | 16.1% | open |
-| one valid pixel in four per lane | at most 40% of full load | 40.7% | open |
+| static IR drop per rail at TT | 3% | VDD 0.40%, VSS 0.71% through the 24 um pad array | met |
+| SLVT share | at most 28% of cells | 3.9% | met |
+| flops behind clock gates | at least 90% | 97.5% | met |
+| idle power, clocks running | at most 15% of full load | 9.9% | met |
+| one valid pixel in four per lane | at most 40% of full load | 38.1% | met |
 | pixel latency without backpressure | at most 20 cycles, fixed | 17 cycles for every beat | met |
 | raw pass-through latency | exactly 3 cycles | 3 | met |
 | throughput, two lanes | 2000 pixels per 1000 cycles | 2000 | met |
-| size | about 80,000 placed instances, 18 macros | 94,668 synthesized and 111,832 placed cells, 18 macros | over the plan |
+| size | about 80,000 placed instances, 18 macros | 93,480 synthesized and 108,435 placed cells, 18 macros | over the plan |
 
-Power at TT from the testbench's workload (run r18, on the routed netlist of
-r17 with its parasitics), in mW; the macros' figure rests on their
-typical-only Liberty views and is an estimate:
+Power at TT from the testbench's workload (the project's power check on the
+routed netlist of run r19 with its parasitics), in mW; the macros' figure
+rests on their typical-only Liberty views and is an estimate:
 
 | window | sequential | combinational | clock | standard cells | macros | total |
 |---|---|---|---|---|---|---|
-| full load | 19.60 | 9.99 | 13.10 | 42.69 | 31.40 | 74.1 |
-| one pixel in four | 6.51 | 3.73 | 7.14 | 17.38 | 10.10 | 27.5 |
-| idle, clocks running | 1.67 | 0.16 | 5.05 | 6.88 | 2.32 | 9.2 |
+| full load | 19.20 | 10.10 | 11.00 | 40.30 | 31.40 | 71.8 |
+| one pixel in four | 6.08 | 3.77 | 5.50 | 15.35 | 10.10 | 25.5 |
+| idle, clocks running | 1.17 | 0.13 | 2.68 | 3.98 | 2.32 | 6.3 |
 
-The power ratios stay open because the part of the clock tree that feeds
-the register clock gates runs in every cycle; a coarse clock gate per unit,
-which would stop it, is not built. The views check finds one Liberty arc of
-3,532 at SS 5.2 ps off the routed netlist (tolerance 5 ps). The sign-off run
-r18 had passed every check that had finished when it was recorded, the
-gate-level runs among them; DRC, mutants and the goals, levels, faults and
-record checks had not finished (`runs/r18_release.rst`).
+The coarse clock gate per unit (run r19) closed the power ratios: the
+clock tree above the register gates now stops in units without work, and
+idle power fell from 16.1% to 9.9% of full load. The views check finds six
+Liberty arcs of 3,532 at SS, on four pixel inputs, up to 12.1 ps off the
+routed netlist (tolerance 5 ps); their error depends on the input slew and
+is not fixed. Of the sign-off run r20, DRC, mutants and the
+levels, goals, faults and record checks had not finished when this README
+was written; the gate-level runs (24 of 24) and every other check had passed.
 
 ## Building and testing
 
