@@ -353,9 +353,12 @@ same DEF). The sign-off command runs every check on it (``runs/r20_release.rst``
 gives the state of each), and the project's own checks ran on the same
 build: SLVT share, gated flops, port insertion delay, power ratios,
 latency, the scan shift through all 16 chains, the four-state runs of the
-RTL and the netlist, and the views check. The views check is the one that
-fails (``signoff/pending``): at SS six Liberty arcs of pixel inputs differ
-from the routed netlist by more than 5 ps.
+RTL and the netlist, and the views check. Two items fail and stand in
+``signoff/pending``: the sign-off command's DRC, on V6 spacing and M7 width
+markers most likely in the supply grid's via stacks and on 112 M4 spacing
+markers, and the views check, in which six Liberty arcs of pixel inputs at
+SS differ from the routed netlist by more than 5 ps. The GDS is therefore
+not clean for the chip's own DRC yet.
 
 Timing paths that touch an SRAM, the macros' power and with it the IR drop
 rest on the SRAMs' typical-only views and are estimates. Power figures come

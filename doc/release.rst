@@ -48,11 +48,12 @@ What is open
 
 The block is not signed off while any row stays in ``signoff/pending``.
 Release 1.0 is the design of commit f8d47c7 (RTL of commit 9c8a88a, flow and
-constraints of commit 9ba5a15). One of the project's own checks is open: the
-views check finds six Liberty arcs of four pixel inputs at SS up to 12.1 ps
-off the routed netlist, against a tolerance of 5 ps, and the error depends on
-the input slew. The power ratios, open in the earlier candidate, pass with
-the coarse clock gates (38.1% and 9.9%). The sign-off run of record had not
-finished DRC, mutants and the levels, goals, faults and record checks when
-the release was recorded, nor had ``signoff run --release``; the state of
-every other target is in the README.
+constraints of commit 9ba5a15). Its sign-off run (run r20) fails on DRC
+alone: the supply grid's via stacks break the V6 spacing and M7 width rules
+and 112 markers break M4 spacing, and no fix has been tried. One of the
+project's own checks is open: the views check finds six Liberty arcs of four
+pixel inputs at SS up to 12.1 ps off the routed netlist, against a tolerance
+of 5 ps, and the error depends on the input slew. The power ratios, open in
+the earlier candidate, pass with the coarse clock gates (38.1% and 9.9%).
+``signoff run --release`` was tried on the same build and fails on DRC as
+well. The state of every other target is in the README.

@@ -16,22 +16,40 @@ runs above. By then 25 of its checks had passed, none had failed.
 Verdict
 -------
 
-At the time of this record the run had not ended. Every check that had
-finished had passed, and drc, mutants, levels, goals, faults and record were
-still running or waiting, in the run and in the ``--release`` run beside it.
-No verdict of the whole run is claimed here, so the block is not signed off,
-and ``signoff/pending`` lists the one own check that fails (views).
+``SIGNOFF FAIL baranof_ltm (not signed off): 27 passed; failed: drc; not
+applicable: lock, frozen, antenna, rebuilt, levels, faults``. The block is
+not signed off. DRC, which no earlier sign-off run had finished on the grid
+of run r16, fails on three rules that stock blocks do not break:
+
+.. code-block:: text
+
+   fail rule/M4.S.2: 112 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/M7.W.2: 288 of 'Max. horizontal width of M7 : 640nm'
+   fail rule/V6.S.1-2-3: 45523 of 'Min. spacing between V6 : 45nm'
+   note: the deck ran on 126 of the die's 630 windows
+
+The V6 and M7 markers lie all over the core, where only the supply grid's
+via stacks from the rails to the M9 straps cross M6 and M7 at that density;
+the command's own hint points at the grid's via arrays. They are listed in
+``signoff/pending`` and are the next work; no fix was tried in this run.
 
 The sign-off command
 --------------------
 
-Finished and passed (24): size, placement, structure, design, grid,
-crossings, lvs, equiv, bench, coverage, macros, rtl, electrical, parasitics,
-slack, corners, power, exceptions, constrained, clocks, sdc, ir, routing,
-gatesim (24 of 24 gate-level runs). Not applicable (4): lock (no
-``../shared/lock`` beside the clone), frozen, rebuilt, antenna. Failed: none.
-Not finished at the time of this record: drc, mutants, levels, goals,
-faults, record.
+Passed (27): size, placement, structure, design, grid, crossings, lvs,
+equiv, bench, coverage, macros, rtl, electrical, parasitics, slack,
+corners, power, exceptions, constrained, clocks, sdc, ir, routing, gatesim
+(24 of 24 gate-level runs), mutants (26 of 30 and 20 of 20, the four
+survivors listed in the testbench notes), goals, record (24 of 24 figures
+within 2% of ``runs/signoff.csv``). Not applicable (6): lock (no
+``../shared/lock`` beside the clone), frozen, rebuilt, antenna, levels (no
+hardened block) and faults (none listed). Failed (1): drc.
+
+``signoff run --release`` on the same build: ``SIGNOFF FAIL baranof_ltm (not signed
+off): 27 passed; failed: drc``, the same checks and markers as the run
+above. The release bars leave nothing open, so the DRC rows now in
+``signoff/pending`` would fail it too, as would the open views check of the
+project.
 
 Main figures of the run, against the README's table:
 
@@ -58,8 +76,9 @@ The project's own checks
 ------------------------
 
 The own checks ran on the r19 build in the project's checkout, whose filled
-DEF is the same as r20's; at the time of this record the clone's own run of
-them, which ``make signoff`` starts after the command, had not begun.
+DEF is the same as r20's, and again in the clone after the command, as
+``make signoff`` runs them; the clone's run gave the same figures as far as
+it had come when this record was written (slvt_share, gated_flops, port_skew and the pin part of the views check).
 
 ===================  ======  ===============================================
 check                result  figure

@@ -40,4 +40,4 @@ r18,macro clock gates,sign-off,1.4,0,8.9,,,17760,111832,signoff: every finished 
 r19,coarse clock gates,synthesis,,,,,,35180,93498,commit 9ba5a15; 23294 registers
 r19,coarse clock gates,ECO,12.1,0,26.1,,0,38872,116836,flow report; about 7060 hold buffers; tree mean 368.3 ps at the clock stage
 r19,coarse clock gates,sign-off timing,17.5,0,5.8,,,,,signoff --only timing group: all 8 pass; port skew 24.8 ps (limit 34); clock skew 40.1 ps; clock slew 54.0 ps; power_ratios 38.1%/9.9% pass
-r20,coarse clock gates,sign-off,17.5,0,5.8,,,17560,108435,make signoff in a fresh clone of f8d47c7: 24 checks passed (gatesim 24/24) when recorded; drc mutants levels goals faults record unfinished; own checks pass but views
+r20,coarse clock gates,sign-off,17.5,0,5.8,,45923,17560,108435,make signoff in a fresh clone of f8d47c7: SIGNOFF FAIL on drc alone (V6.S 45523; M7.W.2 288; M4.S.2 112 in 126 of 630 windows); 27 passed; --release fails the same; own checks pass but views

@@ -14,13 +14,14 @@ macros.
 ## Targets and results
 
 The block is **not signed off**: the sign-off run of the release build
-(run r20, `make signoff` in a fresh clone of commit f8d47c7) has passed every
-check that had finished when it was recorded, and the project's own views check is open (see
-`signoff/pending`). **Release 1.0** is the design of commit f8d47c7 (RTL of
-9c8a88a, flow and constraints of 9ba5a15) with the documents of the commit
-that carries this README; `doc/release.rst` is its release note. The figures
-come from run r19, the routed design that r20 rebuilt byte for byte, and
-from the checks of r20 (`runs/r19_coarse_gates.rst`, `runs/r20_release.rst`).
+(run r20, `make signoff` in a fresh clone of commit f8d47c7) ends in
+`SIGNOFF FAIL` on DRC alone (27 checks passed), and the project's own views
+check is open; both stand in `signoff/pending`. **Release 1.0** is the
+design of commit f8d47c7 (RTL of 9c8a88a, flow and constraints of 9ba5a15)
+with the documents of the commit that carries this README; `doc/release.rst`
+is its release note. The figures come from run r19, the routed design that
+r20 rebuilt byte for byte, and from the checks of r20
+(`runs/r19_coarse_gates.rst`, `runs/r20_release.rst`).
 
 | target | limit | result | status |
 |---|---|---|---|
@@ -33,6 +34,7 @@ from the checks of r20 (`runs/r19_coarse_gates.rst`, `runs/r20_release.rst`).
 | outline | 2:1, long side west to east, 63% starting utilization | die 341.928 x 173.340 um, core 337.6 x 169.0 um, frozen | met |
 | pins by edge, raw bus in bit order west to east | plan | floorplan check passes; LEF, DEF and GDS pins agree | met |
 | routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7; supply straps on M8 and M9 | met |
+| DRC | no class of error beyond a stock block's | V6.S, M7.W.2 and M4.S.2 markers (run r20) | open |
 | static IR drop per rail at TT | 3% | VDD 0.40%, VSS 0.71% through the 24 um pad array | met |
 | SLVT share | at most 28% of cells | 3.9% | met |
 | flops behind clock gates | at least 90% | 97.5% | met |
@@ -58,9 +60,13 @@ clock tree above the register gates now stops in units without work, and
 idle power fell from 16.1% to 9.9% of full load. The views check finds six
 Liberty arcs of 3,532 at SS, on four pixel inputs, up to 12.1 ps off the
 routed netlist (tolerance 5 ps); their error depends on the input slew and
-is not fixed. Of the sign-off run r20, DRC, mutants and the
-levels, goals, faults and record checks had not finished when this README
-was written; the gate-level runs (24 of 24) and every other check had passed.
+is not fixed. DRC fails on three rules that
+stock blocks do not break: 45,523 V6 spacing and 288 M7 width markers
+spread over the core, most likely in the supply grid's via stacks to the M9
+straps, and 112 M4 spacing markers. The grid of run r16 had not been
+through DRC before r20; no fix has been tried. Every other check of the
+sign-off command passes, the gate-level runs, mutants and the record of
+the main figures among them.
 
 ## Building and testing
 
