@@ -30,8 +30,15 @@ of run r16, fails on three rules that stock blocks do not break:
 
 The V6 and M7 markers lie all over the core, where only the supply grid's
 via stacks from the rails to the M9 straps cross M6 and M7 at that density;
-the command's own hint points at the grid's via arrays. They are listed in
-``signoff/pending`` and are the next work; no fix was tried in this run.
+the command's own hint points at the grid's via arrays. The grid stage's DEF shows the cause of the first two:
+its generated M6-M7 vias have 32 nm cuts 34 nm apart (V6 needs 45 nm), and
+the via metal of the rail stacks on M6 and M7 takes the whole 1.4 um width
+of the M9 straps (M7 allows 640 nm). One attempt, a cut pitch of 0.1 um on
+the rail stacks, was judged with the sign-off deck on three clipped windows
+of the grid stage, old grid against new: it removed the rail stacks' V6
+markers, but the SRAM grid's 21-cut stacks kept theirs and the M7 width
+markers stayed, so it was not kept. The M4 spacing markers are not traced.
+All three stand in ``signoff/pending`` and are the next work.
 
 The sign-off command
 --------------------
