@@ -35,9 +35,10 @@ its generated M6-M7 vias have 32 nm cuts 34 nm apart (V6 needs 45 nm), and
 the via metal of the rail stacks on M6 and M7 takes the whole 1.4 um width
 of the M9 straps (M7 allows 640 nm). One attempt, a cut pitch of 0.1 um on
 the rail stacks, was judged with the sign-off deck on three clipped windows
-of the grid stage, old grid against new: it removed the rail stacks' V6
-markers, but the SRAM grid's 21-cut stacks kept theirs and the M7 width
-markers stayed, so it was not kept. The M4 spacing markers are not traced.
+of the grid stage, old grid against new: the V6 markers of one window fell
+from 2,325 to 1,680 only, the SRAM grid's 21-cut stacks still place their
+cuts 34 nm apart, and the M7 width markers stayed at 84, so it was not
+kept. The M4 spacing markers are not traced.
 All three stand in ``signoff/pending`` and are the next work.
 
 The sign-off command
