@@ -17,14 +17,14 @@ include flow/flow.mk
 .PHONY: help ci ci-function signoff lint units
 
 help:
-	@echo "make ci        landing checks: lock, design, bench, mutants, flow to routing, early sign-off, equivalence"
+	@echo "make ci        landing checks: lock, design, bench, mutants, all bench runs, flow to routing, early sign-off, equivalence"
 	@echo "make signoff   full rebuild to GDS and the sign-off run"
 	@echo "make synth | floorplan | place | cts | route | eco | finish | views | picture"
 
 # Lint of the RTL with the macro models
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
-	  --top-module $(TOP) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv $(RTL_FILES)
+	  --top-module $(TOP) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(BENCH_CELL_MODELS) $(RTL_FILES)
 
 # Unit benches, each against its part of the reference model
 UNIT_BENCHES := front back grid seam ctrl
@@ -32,7 +32,7 @@ units:
 	set -e; for unit in $(UNIT_BENCHES); do echo "== $$unit"; sh tb/unit/$$unit/run.sh; done
 
 # Landing checks
-ci: ci-function ci-flow
+ci: ci-function bench ci-flow
 
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/function
@@ -47,9 +47,11 @@ signoff: finish views picture
 
 # Reference model, generated cases and the top-level bench in Verilator
 BENCH_BUILD := build/bench
+# Simulation models of the kit cells that the RTL instantiates
+BENCH_CELL_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv tb/models/TIEHIx1_ASAP7_75t_L.sv tb/models/TIELOx1_ASAP7_75t_L.sv
 MODEL_SOURCES := model/ltm_common.c model/front.c model/back.c model/grid.c model/seam.c
-BENCH_RUNS := workload core_reset reg_reset backpressure stream_errors collisions short_blanking config output_hold geometry seam_edges dark_cells
-BENCH_SOURCES := $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv tb/models/ICGx2_ASAP7_75t_L.sv tb/ltm_tb.sv
+BENCH_RUNS := workload core_reset reg_reset backpressure stream_errors collisions short_blanking config output_hold geometry seam_edges dark_cells revision
+BENCH_SOURCES := $(RTL_FILES) tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv $(BENCH_CELL_MODELS) tb/ltm_tb.sv
 
 $(BENCH_BUILD)/ltm_gen: model/ltm_gen.c model/ltm_model.h
 	mkdir -p $(BENCH_BUILD)

@@ -28,6 +28,7 @@
   "rtl/ltm_reg_port.sv",
   "rtl/ltm_reg_target.sv",
   "rtl/ltm_reset_sync.sv",
+  "rtl/ltm_rev_bit.sv",
   "rtl/ltm_seam.sv",
   "rtl/ltm_slice_lane.sv",
   "rtl/ltm_slice_lerp.sv",

@@ -222,6 +222,24 @@ update bit set, the staging values are copied to the shadow registers that
 the units use, and the bit clears. A geometry change therefore never takes
 effect halfway through a frame, however its writes fall.
 
+Revision
+--------
+
+``REVISION`` (0x0030, read-only) tells software which layout it runs on.
+Bits 15:8 hold the base release, 0x11 for release 1.1, and bits 7:0 the
+metal revision, 0x00 for the base masks; bits 31:16 read 0. Writes are
+ignored, and no reset changes the value.
+
+Each of the 16 bits is a constant that a change of metal alone can flip.
+The bit is the output of a tie-high cell or of a tie-low cell that stand
+side by side in the layout, one such pair a bit, and the 16 pairs stand as
+one group beside the register file. Both cells of every pair are kept in
+every netlist and layout, the one that drives nothing included. A metal-only
+change flips a bit by taking the bit's net off the cell that drives it and
+onto the other cell of its pair: the wires of that net change, and no cell
+is added, moved or removed. The base release changes only with new base
+layers; a metal-only change raises the metal revision.
+
 Clocking
 --------
 

@@ -59,6 +59,7 @@ enum {
 #define REG_RECIP_ROW_H 0x0024
 #define REG_RIDGE 0x0028
 #define REG_WEIGHT_CAP 0x002C
+#define REG_REVISION 0x0030
 #define REG_TONE_BASE 0x0100
 
 /* Wait after the last pixel beat before the idle power window. The grid
@@ -922,16 +923,16 @@ static void case_config(const char *root)
     configure(&small, tone_lift);
     raw_traffic(RAW_RANDOM);
 
-    /* read-only, unmapped and unaligned addresses ignore writes and read 0 */
+    /* read-only, unmapped and unaligned addresses ignore writes */
     write_register(REG_ID, 0);
     write_register(REG_FRAME_COUNT, 77);
-    write_register(0x0030, 0x55);
+    write_register(REG_REVISION, 0x55);
     write_register(0x0200, 0x66);
     write_register(REG_TONE_BASE + 6, 0x1234);
     write_register(REG_CONTROL, 0);
     read_register(REG_ID, 0xffffffff);
     read_register(REG_FRAME_COUNT, 0xffffffff);
-    read_register(0x0030, 0xffffffff);
+    read_register(REG_REVISION, 0xffffffff);
     read_register(0x0200, 0xffffffff);
     read_register(REG_TONE_BASE + 6, 0xffffffff);
     read_register(REG_TONE_BASE + 4, 0xffffffff);
@@ -1153,6 +1154,64 @@ static void case_dark_cells(const char *root)
     end_case(root, "dark_cells");
 }
 
+/* REVISION written, beside its neighbours, and read at once after each reset in mid frame. */
+static void case_revision(const char *root)
+{
+    begin_case();
+    configure(&small, tone_lift);
+    raw_traffic(RAW_RANDOM);
+
+    /* writes of all ones, all zeros and the complement change nothing */
+    read_register(REG_REVISION, 0xffffffff);
+    write_register(REG_REVISION, 0xffffffff);
+    read_register(REG_REVISION, 0xffffffff);
+    write_register(REG_REVISION, 0);
+    read_register(REG_REVISION, 0xffffffff);
+    write_register(REG_REVISION, ~LTM_REVISION);
+    read_register(REG_REVISION, 0xffffffff);
+
+    /* the neighbours and every address one bit away keep their own values */
+    write_register(REG_WEIGHT_CAP, 0xA5C3);
+    write_register(REG_REVISION + 4, 0xffffffff);
+    read_register(REG_WEIGHT_CAP, 0xffffffff);
+    read_register(REG_REVISION, 0xffffffff);
+    read_register(REG_REVISION + 4, 0xffffffff);
+    for (int bit = 0; bit < 16; bit++)
+        read_register(REG_REVISION ^ (1u << bit), 0xffffffff);
+
+    /* a read in mid frame, then a core reset in the next frame with a read
+     * of REVISION open across it, its word address in bits 22:16 */
+    span f0 = frame(&small, SCENE, 120);
+    span f1 = frame(&small, NOISE, 121);
+    span f2 = frame(&small, SCENE, 122);
+    release_pixels(f1.end, EVERY_CYCLE);
+    wait_pixels(f0.first + 1);
+    wait_pixels(f0.first + 1000);
+    read_register(REG_REVISION, 0xffffffff);
+    wait_pixels(f1.first + 1);
+    wait_pixels(f1.first + 1500);
+    op(OP_CORE_RESET, 0x800000 | (REG_REVISION / 4) << 16 | 40, (uint32_t)f2.first, (uint32_t)f1.first);
+    read_register(REG_REVISION, 0xffffffff);
+    read_register(REG_WEIGHT_CAP, 0xffffffff);
+    read_register(REG_REVISION + 4, 0xffffffff);
+    wait_pixels(f2.first);
+    configure(&small, tone_lift);
+    release_pixels(f2.end, EVERY_CYCLE);
+
+    /* register port reset in a write of REVISION, after a read of it, and alone */
+    wait_pixels(f2.first + 1);
+    wait_pixels(f2.first + 500);
+    op(OP_REG_RESET, 1 | (3 << 8), REG_REVISION, 0xffffffff);
+    read_register(REG_REVISION, 0xffffffff);
+    op(OP_REG_RESET, 2 | (4 << 8), REG_REVISION, 0xffffffff);
+    read_register(REG_REVISION, 0xffffffff);
+    op(OP_REG_RESET, 0 | (6 << 8), 0, 0);
+    read_register(REG_REVISION, 0xffffffff);
+    read_register(REG_REVISION + 4, 0xffffffff);
+    wait_pixels(f2.end);
+    end_case(root, "revision");
+}
+
 int main(int argc, char **argv)
 {
     const char *root = argc > 1 ? argv[1] : "tests/cases";
@@ -1169,5 +1228,6 @@ int main(int argc, char **argv)
     case_geometry(root);
     case_seam_edges(root);
     case_dark_cells(root);
+    case_revision(root);
     return 0;
 }

@@ -14,6 +14,9 @@
 #define LTM_TONE_POINTS 64
 #define LTM_GAIN_ONE 0x1000
 
+/* REVISION, base release 0x11 in bits 15:8 and metal revision 0x00 in bits 7:0 */
+#define LTM_REVISION 0x00001100u
+
 typedef struct {
     uint32_t cell_w;
     uint32_t row_h;

@@ -47,6 +47,7 @@ enum { EXPECT_BEAT = 0, EXPECT_MARKER = 1, EXPECT_RESET = 2, EXPECT_HEADER = 3 }
 #define REG_RECIP_ROW_H 0x0024
 #define REG_RIDGE 0x0028
 #define REG_WEIGHT_CAP 0x002C
+#define REG_REVISION 0x0030
 #define REG_TONE_BASE 0x0100
 
 #define ST_LINE_LENGTH 0x1
@@ -335,6 +336,8 @@ static uint32_t register_read(uint32_t address)
         return s->ridge;
     case REG_WEIGHT_CAP:
         return s->weight_cap;
+    case REG_REVISION:
+        return LTM_REVISION;
     default:
         return 0;
     }
@@ -567,7 +570,7 @@ static void run_script(void)
             push_expected((u128)EXPECT_RESET << 76);
             core_reset();
             if (cmd->a & 0x800000)
-                push_read(register_read(REG_ID));
+                push_read(register_read(((cmd->a >> 16) & 0x7f) * 4));
             if (cmd->c != NO_FRAME) {
                 /* the rest of the cut frame arrives without tuser and is discarded */
                 pix_pos = (int)cmd->b;

@@ -33,6 +33,7 @@ package ltm_pkg;
   localparam logic [15:0] REG_RECIP_ROW_H = 16'h0024;
   localparam logic [15:0] REG_RIDGE = 16'h0028;
   localparam logic [15:0] REG_WEIGHT_CAP = 16'h002C;
+  localparam logic [15:0] REG_REVISION = 16'h0030;
   localparam logic [15:0] REG_TONE_BASE = 16'h0100;
 
   // status bits

@@ -34,6 +34,9 @@ module ltm_reg_file #(
 
   localparam logic [31:0] ID_VALUE = 32'h4C54_4D00 + 32'(LANES);
 
+  // Base release in bits 15:8, metal revision in bits 7:0
+  localparam logic [15:0] REVISION_VALUE = 16'h1100;
+
   localparam cfg_t CFG_RESET = '{
     cell_w:       10'd240,
     row_h:        10'd240,
@@ -62,6 +65,7 @@ module ltm_reg_file #(
     SEL_RIDGE,
     SEL_WEIGHT_CAP,
     SEL_TONE,
+    SEL_REVISION,
     SELECTS
   } select_t;
 
@@ -100,6 +104,7 @@ module ltm_reg_file #(
     hit[SEL_RIDGE] = access_addr == REG_RIDGE;
     hit[SEL_WEIGHT_CAP] = access_addr == REG_WEIGHT_CAP;
     hit[SEL_TONE] = access_addr[15:8] == REG_TONE_BASE[15:8] && access_addr[1:0] == 2'b00;
+    hit[SEL_REVISION] = access_addr == REG_REVISION;
   end
 
   always_ff @(posedge clk) begin
@@ -221,6 +226,18 @@ module ltm_reg_file #(
     end
   end
 
+  // Revision: each bit from a tie cell pair that a metal-only change can
+  // move it between
+  logic [15:0] revision;
+
+  for (genvar i = 0; i < 16; i++) begin : g_rev_bit
+    ltm_rev_bit #(
+      .VALUE (REVISION_VALUE[i])
+    ) u_rev_bit (
+      .value (revision[i])
+    );
+  end
+
   // read
   always_comb begin
     register_read = '0;
@@ -236,6 +253,7 @@ module ltm_reg_file #(
     if (select[SEL_RECIP_ROW_H]) register_read = register_read | 32'(staging.recip_row_h);
     if (select[SEL_RIDGE]) register_read = register_read | 32'(staging.ridge);
     if (select[SEL_WEIGHT_CAP]) register_read = register_read | 32'(staging.weight_cap);
+    if (select[SEL_REVISION]) register_read = register_read | 32'(revision);
   end
 
   assign tone_read = select[SEL_TONE] ? staging_tone[tone_index] : '0;
