@@ -42,7 +42,7 @@ ci-function:
 signoff: finish views picture
 	status=0; \
 	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) --no-print-directory -k checks scan-sim fourstate fourstate-netlist || status=1; \
+	$(MAKE) --no-print-directory -k checks check-final scan-sim fourstate fourstate-netlist || status=1; \
 	exit $$status
 
 # Reference model, generated cases and the top-level bench in Verilator

@@ -1,11 +1,11 @@
 # Placed design against the floorplan and scan targets: outline and utilization,
 # keep-outs, pin sides and layers, macro orientation and position, scan chains,
-# routing layers. Prints PASS or FAIL for each and exits 1 on any failure.
+# spare clusters and routing layers. Prints PASS or FAIL for each and exits 1 on any failure.
 # CHECK_DB names another database to check, such as a deliberately bad one.
 
 source flow/open.tcl
 flow_read_views
-set checked [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_3_place.odb"}]
+set checked [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/3_4_place.odb"}]
 read_db $checked
 
 set block [ord::get_db_block]
@@ -172,7 +172,54 @@ set shortest [tcl::mathfunc::min {*}$lengths]
 set stitched [tcl::mathop::+ {*}$lengths]
 if {$stitched != $flops} { lappend problems "$stitched of $flops scan flops in chains" }
 if {$longest - $shortest > 1} { lappend problems "chains from $shortest to $longest flops" }
-verdict scan [expr {![llength $problems]}] [expr {[llength $problems] ? [lrange $problems 0 5] : "$scan(chains) chains of $shortest to $longest flops"}]
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match $spares(prefix)* [$inst getName]]} { incr spare_flops }
+}
+verdict scan [expr {![llength $problems]}] [expr {[llength $problems] ? [lrange $problems 0 5] : "$scan(chains) chains of $shortest to $longest flops, $spare_flops spare flops among them"}]
+
+# Spares: fixed clusters of their own cells, about 1.5% of the cells, with
+# every register near one
+set clusters [dict create]
+set cells 0
+set problems {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  incr cells
+  set name [$inst getName]
+  if {![string match $spares(prefix)* $name]} continue
+  if {![regexp "^$spares(prefix)(\[a-z\]\[0-9\]+)_" $name -> cluster]} { lappend problems "$name has no cluster"; continue }
+  if {[$inst getPlacementStatus] ne "FIRM"} { lappend problems "$name not fixed" }
+  lassign [$inst getLocation] x y
+  dict lappend clusters $cluster [list [um $x] [um $y]]
+}
+set centres {}
+set spare_cells 0
+dict for {cluster spots} $clusters {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach spot $spots {
+    set sum_x [expr {$sum_x + [lindex $spot 0]}]
+    set sum_y [expr {$sum_y + [lindex $spot 1]}]
+  }
+  incr spare_cells [llength $spots]
+  lappend centres [list [expr {$sum_x / [llength $spots]}] [expr {$sum_y / [llength $spots]}]]
+}
+set share [expr {100.0 * $spare_cells / max($cells, 1)}]
+if {$share < 1.2 || $share > 1.8} { lappend problems [format "spares are %.2f%% of the cells" $share] }
+set farthest 0.0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match $spares(prefix)* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot([um $x] - [lindex $centre 0], [um $y] - [lindex $centre 1]))}]
+  }
+  set farthest [expr {max($farthest, $nearest)}]
+}
+if {$farthest > $spares(max_distance)} { lappend problems [format "a register %.1f um from the nearest cluster" $farthest] }
+verdict spares [expr {![llength $problems]}] [expr {[llength $problems] ? [lrange $problems 0 5] : \
+  [format "%d cells in %d clusters (%.2f%%), every register within %.1f um of one" $spare_cells [dict size $clusters] $share $farthest]}]
 
 # Routing layers: signals on M2 to M7, and no supply straps between the rails and M9
 set top_signal [lindex [split $route(signal_layers) -] 1]
@@ -193,7 +240,7 @@ foreach swire_net [$block getNets] {
 verdict layers [expr {![llength $problems]}] [expr {[llength $problems] ? [lrange $problems 0 5] : "signals on $route(signal_layers), no supply straps on M3 to M7"}]
 
 if {$failures} {
-  puts "FAIL check_floorplan: $failures of 7 checks failed on $checked"
+  puts "FAIL check_floorplan: $failures of 8 checks failed on $checked"
   exit 1
 }
-puts "PASS check_floorplan: 7 checks on $checked"
+puts "PASS check_floorplan: 8 checks on $checked"

@@ -3,7 +3,7 @@
 # of the registers, which covers most of the macros' hold time.
 
 source flow/open.tcl
-flow_open $build/3_3_place.odb
+flow_open $build/3_4_place.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -341,7 +341,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $place(setup_margin)
-repair_timing -hold -hold_margin $place(hold_margin)
+repair_timing -hold -hold_margin $place(hold_margin) -setup_margin $place(hold_setup_margin)
 detailed_placement
 check_placement
 

@@ -12,7 +12,7 @@ flow_report 6_eco_before
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $place(setup_margin)
-repair_timing -hold -hold_margin $place(hold_margin)
+repair_timing -hold -hold_margin $place(hold_margin) -setup_margin $place(hold_setup_margin)
 detailed_placement
 global_route -end_incremental
 lassign [split $route(signal_layers) -] bottom top

@@ -5,6 +5,19 @@ flow_open $build/1_synth/synth.v
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# Revision tie cells stay as synthesis left them, the idle one of each pair too
+set revision_count 0
+foreach inst [$block getInsts] {
+  if {[string match $revision(cells) [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr revision_count
+  }
+}
+if {$revision_count != 32} {
+  error "floorplan: $revision_count revision tie cells, not 32"
+}
+
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $site]
   if {$found ne "NULL"} { set site_object $found }

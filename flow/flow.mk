@@ -58,9 +58,10 @@ LAYOUT_STAGES = \
   2_4_pdn:pdn:$(B)/2_3_taps.odb \
   2_5_scan_swap:scan_swap:$(B)/2_4_pdn.odb \
   3_1_global:place_global:$(B)/2_5_scan_swap.odb \
-  3_2_scan_stitch:scan_stitch:$(B)/3_1_global.odb \
-  3_3_place:place:$(B)/3_2_scan_stitch.odb \
-  4_cts:cts:$(B)/3_3_place.odb \
+  3_2_spares:spares:$(B)/3_1_global.odb \
+  3_3_scan_stitch:scan_stitch:$(B)/3_2_spares.odb \
+  3_4_place:place:$(B)/3_3_scan_stitch.odb \
+  4_cts:cts:$(B)/3_4_place.odb \
   5_1_global_route:global_route:$(B)/4_cts.odb \
   5_2_route:detail_route:$(B)/5_1_global_route.odb \
   6_eco:eco:$(B)/5_2_route.odb \
@@ -74,7 +75,7 @@ endef
 $(foreach s,$(LAYOUT_STAGES),$(eval $(call layout_stage,$(word 1,$(subst :, ,$(s))),$(word 2,$(subst :, ,$(s))),$(word 3,$(subst :, ,$(s))))))
 
 floorplan: $(B)/2_5_scan_swap.odb
-place: $(B)/3_3_place.odb
+place: $(B)/3_4_place.odb
 cts: $(B)/4_cts.odb
 route: $(B)/5_2_route.odb
 eco: $(B)/6_eco.odb
@@ -106,9 +107,15 @@ $(B)/baranof_ltm.png: $(B)/9_picture.sum
 picture: $(B)/baranof_ltm.png
 
 # Floorplan and scan targets on the placed design
-check-floorplan: $(B)/3_3_place.odb
+check-floorplan: $(B)/3_4_place.odb
 	$(call run_pnr,flow/check_floorplan.tcl,$(B)/logs/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(B)/logs/check_floorplan.log
+
+# Revision tie cells and spares in the final database
+.PHONY: check-final
+check-final: $(B)/7_1_fill.odb
+	$(call run_pnr,flow/check_final.tcl,$(B)/logs/check_final.log)
+	@grep -E '^(PASS|FAIL)' $(B)/logs/check_final.log
 
 # Equivalence of the last netlist of the flow, routed, repaired and with its
 # scan chains, with the RTL
@@ -117,16 +124,17 @@ equiv: $(B)/6_eco.odb
 	$(call run_equiv,$(B)/6_eco.v,$(B)/equiv)
 
 # Landing checks of the layout: the flow through the ECO, its own checks, the
-# early sign-off on the placed design, the floorplan check and equivalence
+# early sign-off on the placed design, the floorplan check, the final
+# database check and equivalence
 ci-checks: $(B)/6_eco.odb
 	$(call run_pnr,flow/ci_checks.tcl,$(B)/logs/ci_checks.log)
 	@grep -E '^(PASS|PENDING|FAIL)' $(B)/logs/ci_checks.log
 
-ci-early: $(B)/3_3_place.odb
-	signoff run $(CONFIG) --early $(B)/3_3_place.def --out $(SIGNOFF_OUT)/early > $(B)/logs/ci_early.log 2>&1 || \
-	  { grep -E 'FAIL|ERROR' $(B)/logs/ci_early.log | tail -20; echo "FAIL early sign-off on $(B)/3_3_place.def"; exit 1; }
+ci-early: $(B)/3_4_place.odb
+	signoff run $(CONFIG) --early $(B)/3_4_place.def --out $(SIGNOFF_OUT)/early > $(B)/logs/ci_early.log 2>&1 || \
+	  { grep -E 'FAIL|ERROR' $(B)/logs/ci_early.log | tail -20; echo "FAIL early sign-off on $(B)/3_4_place.def"; exit 1; }
 	@tail -1 $(B)/logs/ci_early.log
 
 # Every check runs, also after another has failed, and side by side under -j
 ci-flow: $(B)/6_eco.odb
-	$(MAKE) --no-print-directory -k ci-checks check-floorplan ci-early equiv
+	$(MAKE) --no-print-directory -k ci-checks check-floorplan check-final ci-early equiv

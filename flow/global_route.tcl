@@ -12,7 +12,7 @@ global_route -congestion_report_file $build/reports/5_1_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $place(setup_margin)
-repair_timing -hold -hold_margin $place(hold_margin)
+repair_timing -hold -hold_margin $place(hold_margin) -setup_margin $place(hold_setup_margin)
 detailed_placement
 check_placement
 global_route -start_incremental

@@ -56,6 +56,13 @@ proc flow_reread_constraints {} {
   read_sdc -mode shift $::env(SDC_SHIFT)
 }
 
+# Tie cells that the clean-ups keep: the revision bits, whose idle cell of each
+# pair drives nothing, and the spares' own ties
+proc kept_tie {inst} {
+  set name [$inst getName]
+  expr {[string match $::revision(cells) $name] || [string match $::spares(prefix)* $name]}
+}
+
 proc flow_save {name {def 0}} {
   write_db $::build/$name.odb
   if {$def} {

@@ -2,7 +2,7 @@
 # slew, load and setup, then legal placement
 
 source flow/open.tcl
-flow_open $build/3_2_scan_stitch.odb
+flow_open $build/3_3_scan_stitch.odb
 
 global_placement -timing_driven -incremental -density $place(density) -random_seed $place(seed)
 
@@ -18,5 +18,5 @@ improve_placement
 check_placement
 
 estimate_parasitics -placement
-flow_report 3_3_place
-flow_save 3_3_place 1
+flow_report 3_4_place
+flow_save 3_4_place 1

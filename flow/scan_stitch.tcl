@@ -4,7 +4,7 @@
 
 source flow/open.tcl
 flow_read_views
-read_db $build/3_1_global.odb
+read_db $build/3_2_spares.odb
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -219,7 +219,7 @@ close $report
 
 # Tie cells left without loads by the scan outputs
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [kept_tie $inst]} continue
   set used 0
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
@@ -231,4 +231,4 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-flow_save 3_2_scan_stitch
+flow_save 3_3_scan_stitch

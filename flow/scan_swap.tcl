@@ -65,7 +65,7 @@ if {[llength $others]} {
 # Tie cells left without loads once the gates' test pins moved
 set removed 0
 foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  if {![string match TIE* [[$inst getMaster] getName]] || [kept_tie $inst]} continue
   set loads 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

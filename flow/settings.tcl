@@ -64,11 +64,35 @@ set scan(flop_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan(lockup_cell) DLLx1_ASAP7_75t_L
 set scan(first_stage) {*.meta*}
 
+# Spare cells, after the first global placement
+set spares(prefix) spare_
+set spares(vt) L
+set spares(main_cells) {INVx2 INVx4 BUFx2 BUFx4 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1 AO22x1}
+set spares(channel_cells) {INVx2 BUFx2 NAND2x1 NOR2x1 AOI22x1 AO22x1}
+set spares(flop) SDFHx1
+set spares(flops) 2
+set spares(gate) ICGx1
+set spares(tie) TIELOx1
+set spares(pitch) 15.5
+set spares(reach) 2.0
+set spares(block_rows) 3
+set spares(revision_rows) 4
+set spares(foot) 3.0
+set spares(channel_step) 25.0
+set spares(max_distance) 25.0
+
+# Revision bits, a tie-high and a tie-low cell each, kept from synthesis on
+set revision(cells) {*u_rev_bit.u_tie_*}
+
 # Placement
 set place(density) 0.66
 set place(seed) 1
 set place(setup_margin) 0
 set place(hold_margin) 5
+# Hold repair leaves paths with less setup slack than this alone and buffers
+# their side branches instead (one hold buffer on the output port path had
+# cost 24 ps of setup)
+set place(hold_setup_margin) 20
 set place(port_buffer) BUFx2_ASAP7_75t_L
 
 # Clock tree
