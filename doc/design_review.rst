@@ -211,7 +211,7 @@ and the frame start gate against the solver held.
      - severity
      - fix
      - covered by
-   * - DR-19
+   * - DR-24
      - After a cut, with the start of frame held in the input register and
        the skid register empty, the beat after it was taken one cycle early
        into the skid register and reached ``pix_out`` after 18 cycles.
@@ -219,34 +219,34 @@ and the frame start gate against the solver held.
      - The input does not take a beat in the cycle after ``frame_go`` while
        the held start of frame still fills the input register.
      - the front unit's latency check by time
-   * - DR-20
+   * - DR-25
      - An overlap frame that ends in a frame start gate cycle, or the cycle
        after, is solved with the ``RIDGE`` and ``WEIGHT_CAP`` just loaded at
        that gate, which the documents did not say.
      - low
      - The interface states which values a solve uses in every case.
      - interface specification, where requests meet
-   * - DR-21
+   * - DR-26
      - ``pix_in_tready`` is low for two cycles after ``pix_out_tready``
        rises following a long hold, although the interface said it follows
        the output's room in every cycle.
      - low
      - The interface states the two-cycle delay.
      - ``backpressure``
-   * - DR-22
+   * - DR-27
      - An access that the core completed just before a core reset can still
        be acknowledged after the reset has begun, against the
        specification's reset rule.
      - low
      - The specification states the exception.
      - the register port's unit bench, core reset in mid-transaction
-   * - DR-23
+   * - DR-28
      - Stray beats are dropped before any configuration, against the rule
        that no pixel is accepted before configuration.
      - low
      - The rule now says that no frame starts before configuration.
      - ``core_reset``
-   * - DR-24
+   * - DR-29
      - After a core reset in the middle of an 8K frame the rest of it takes
        up to 20.1 ms to drop at half rate, more than a frame period at
        60 frames per second.
@@ -254,7 +254,7 @@ and the frame start gate against the solver held.
      - No change to the design, because it is a recovery case. The bound is
        stated in the interface and the integration notes.
      - none needed
-   * - DR-25
+   * - DR-30
      - ``pix_out_tuser`` and ``pix_out_tlast`` passed a gate after their
        register, against the rule that every output comes from a flop.
      - low
@@ -276,7 +276,7 @@ through the same kind of cases before the flow was run on it.
      - severity
      - fix
      - covered by
-   * - DR-26
+   * - DR-31
      - The gate's clock pin is early (DR-13), so ``ce`` has less than a
        cycle to reach the gate's enable. A late ``ce`` would drop the edge of
        a write or a read.
@@ -284,7 +284,7 @@ through the same kind of cases before the flow was run on it.
      - ``ce`` comes from registers of the unit's access schedule, and the
        gate's enable check is part of sign-off timing at every corner.
      - sign-off timing (gating checks), every bench run
-   * - DR-27
+   * - DR-32
      - In a cycle without an access the macro now sees no edge, so its data
        output holds the last read instead of going unknown. A unit that took
        read data later than the cycle after the read would pass in
@@ -294,7 +294,7 @@ through the same kind of cases before the flow was run on it.
        after an edge with ``ce`` low, which the shift mode gives, and every
        capture register loads only in the cycle after its read.
      - every bench run, ``fourstate``
-   * - DR-28
+   * - DR-33
      - Three selects (the gain cache queue of 3, the output FIFO store of 17,
        the solver capture of 6) have indices that can name a missing entry,
        so simulation could read x and equivalence had to treat those reads
@@ -319,7 +319,7 @@ run on it.
      - severity
      - fix
      - covered by
-   * - DR-29
+   * - DR-34
      - An enable that misses one load condition of one register below the
        gate freezes that register in the cycle it should load, which gives
        a wrong result that only some sequences show, for example a solver
@@ -329,7 +329,7 @@ run on it.
        registers below it, reset included, and registers whose condition
        would have to be named one by one stay on the free clock.
      - every bench run, the unit benches, mutants
-   * - DR-30
+   * - DR-35
      - The gate adds a cell delay to the clock of every register below it.
        Paths between a gated unit and a free one see that as skew, and a
        port register below a coarse gate would break the port skew limit.
@@ -337,7 +337,7 @@ run on it.
      - No port register is below a coarse gate; the clock tree builds each
        gate's own tree, and timing repair sees the skew after the tree.
      - sign-off timing and clocks (port skew)
-   * - DR-31
+   * - DR-36
      - The register file's enable takes the pixel input's status events,
        which are made in the same cycle, and the histogram's enable the
        solver's access, so these enables have less than a cycle at a gate
@@ -346,3 +346,76 @@ run on it.
      - Both are a few gates from registers; the gate's enable check is part
        of sign-off timing at every corner.
      - sign-off timing (gating checks)
+
+Release 1.1
+-----------
+
+The spare cells, the ``REVISION`` register and the metal-only ECO stage of
+release 1.1 were taken through the cases below before the flow was built.
+These rows keep the numbers that the plan's review of release 1.1 gave them,
+so the rows of the earlier rounds above were numbered on from DR-24.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-19
+     - About 100 clusters with two spare flops and a clock gate each put
+       some 300 register clock pins on a tie cell. No clock reaches them, so
+       the timer lists them as unclocked and sign-off's constrained check
+       fails, while the flow's own check counts only unconstrained endpoints
+       and passes.
+     - high
+     - The spare flops hang on the core tree. The early sign-off run on the
+       placed design with the flops behind their spare gate (enable tied
+       low) failed the constrained check with 84 unconstrained endpoints,
+       so the flops take the core clock itself.
+     - ``signoff run --early`` on the placed 1.1 design with spares (runs
+       r23 and r24), then the full sign-off run
+   * - DR-20
+     - Each revision bit's idle tie cell drives nothing. The scan swap and
+       scan stitch stages destroy every tie cell without loads, so the masks
+       would lose all 16 idle cells and no bit could be flipped in metal.
+       With dont_touch set instead, the destroy call stops the flow.
+     - high
+     - Both tie cells of a bit are dont_touch from the floorplan on, and the
+       tie clean-ups skip them and the spares' tie cells by name.
+     - the final database check (``make check-final``), seen to fail once
+       on a database with one idle cell removed; the rehearsal's bit flip
+   * - DR-21
+     - Spare scan flops with a tied clock stop the stitcher ("clocked from
+       ''"). Inserted after stitching instead, they make the floorplan check
+       count more scan flops than the chains hold, and CI fails.
+     - medium
+     - Spares carry the prefix ``spare_``, are inserted before the stitch
+       and stitched like every other flop once clocked. The floorplan check
+       counts the spare flops in the chains and judges the spares in a check
+       of their own.
+     - the floorplan check in CI, and the scan shift run of ``make signoff``
+   * - DR-22
+     - The ECO edits the pins of dont_touch spares and nets, which the
+       database refuses, and an incremental detailed route can stop on a pin
+       without access on a net that was not touched (DRT-1231).
+     - medium
+     - The ECO stage clears dont_touch on exactly what it edits and sets it
+       again, and on DRT-1231 also reroutes the nets named, with no cell
+       moved.
+     - the rehearsal ECO ``eco/rev01``, with the frozen check keeping the
+       base layers
+   * - DR-23
+     - No point can be within 25 um of a cluster with no spares in the macro
+       channels. A capture register at the foot of a 12 um channel is about
+       86 um from the nearest free row, and a fix there would detour 100 to
+       170 um at 680 ps. The cluster list also named a 2:1 mux, which the
+       library lacks.
+     - medium
+     - Gates-only clusters stand at the foot of each channel and gap beside
+       the macros and every 25 um towards its mouth; AO22 replaces the mux.
+     - the spare report (distance from every placed register to its
+       nearest cluster) and the floorplan check's spares verdict
+

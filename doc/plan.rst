@@ -328,6 +328,73 @@ In ``shift`` ``scan_en`` is free and is timed against the 5 ns period. With
 arrive at all scan flops and clock gates, and it gets a buffer tree of its
 own. In ``func`` it is held at 0 by case analysis.
 
+Spare cells and the revision
+----------------------------
+
+From release 1.1 the base layers carry spare cells, so that a late
+functional fix needs new metal masks only, and a ``REVISION`` register
+whose metal revision such a fix can raise.
+
+The spares are placed by a stage of their own after the first global
+placement, on legal sites, and are fixed there, so that the later placement
+steps legalize the design around them. Main clusters stand on a 15.5 um
+grid over the rows, wherever a cluster keeps 2 um clear of the macro halos.
+The pitch comes from the cell count: 1.5% of about 106,000 placed cells is
+about 1,600 spares, the channel clusters take about 230 of them, and the
+rest makes about 100 main clusters of 14 cells over the free rows. Gates-only
+clusters stand at the foot of every macro channel and of the gaps beside
+the gains pair, where the capture registers of the macros are, and every
+25 um from there towards the channel's mouth, since a register there is up
+to 86 um from the nearest free row outside.
+
+=================  ==========================================================================
+cluster            cells (all LVT)
+=================  ==========================================================================
+main               ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``, ``NAND2x1``, ``NOR2x1``,
+                   ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1``, two ``SDFHx1``, one
+                   ``ICGx1`` and a ``TIELOx1``
+channel            ``INVx2``, ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``AO22x1`` and
+                   a ``TIELOx1``
+=================  ==========================================================================
+
+The library has no 2:1 mux, so ``AO22x1`` stands in for one. Every input of
+a cluster is tied low by its own tie cell and every output is open. Cells
+are named ``spare_cNNN_*`` (main) and ``spare_mNNN_*`` (channel), and the
+scan, floorplan and count scripts know them by that prefix. Combinational
+spares and tie cells are dont_touch. The spare flops are not, because the
+clock tree builder must reach them.
+
+The spare flops and the spare clock gate's clock pin hang on the clock net
+of the nearest core register, which for most clusters is the branch of a
+unit's clock gate. With the flops behind their own spare gate and its enable
+tied low, the timer took them as unclocked and the early sign-off run failed
+its constrained check, and on the free clock they drew about 1.7 mW in every
+power window. The flops take ``scan_en`` and are stitched into the chains
+like every other flop, with their data input tied low.
+
+Each bit of ``REVISION`` is the output of ``ltm_rev_bit``, a ``TIEHIx1`` and
+a ``TIELOx1`` side by side. Both cells are dont_touch from the floorplan
+on, and the tie clean-ups of the scan stages skip them, because the idle
+cell of each pair drives nothing and would otherwise be removed. The 32
+cells stand as one group at the centre of the read gates that load them,
+beside the register file.
+
+Metal-only changes
+------------------
+
+A metal-only ECO starts from the filled database of the release build and
+changes connections only: pins are taken off their nets and put on others,
+spares are taken into use and revision bits are moved to the other cell of
+their pair. The wires of the changed nets are destroyed and routed again
+incrementally, and no cell is added, moved, resized or removed, fill
+included. The stage clears dont_touch on exactly the cells and nets that it
+edits and sets it again afterwards. Where the detailed router stops on a pin
+without an access point on a net that the ECO did not touch (DRT-1231), that
+net is rerouted too. Each ECO's RTL, model and testbench changes are patches
+that are applied to a copy, so the release keeps its own sources, and each
+ECO is signed off against the release database with base layers, ports,
+pins and outline frozen.
+
 Floorplan
 ---------
 

@@ -125,16 +125,52 @@ proc pin_of {inst name} {
   return $iterm
 }
 
-set clock [[$block findBTerm clk] getNet]
 set scan_en [[$block findBTerm scan_en] getNet]
+
+# The clock net of the core register nearest a point, through clock gates
+# back to the clock port
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next "NULL"
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set next [[[$driver getInst] findITerm CLK] getNet]
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+set core_registers {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {[clock_root $net] ne "clk"} continue
+  lassign [$inst getLocation] x y
+  lappend core_registers [list [um $x] [um $y] $net]
+}
+proc nearest_clock {x y} {
+  set best 1e9
+  foreach register $::core_registers {
+    lassign $register rx ry net
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set found $net
+    }
+  }
+  return $found
+}
 
 # One cluster: gates and, for a main cluster, two scan flops and a clock gate.
 # Every input is tied low by the cluster's own tie cell and every output is
-# open; the flops are stitched later. The flops hang on the core clock itself,
-# because behind the spare gate with its enable tied low the timer takes them
-# as unclocked, and the gate's clock pin is on the core clock as well.
+# open; the flops are stitched later. Behind the spare gate with its enable
+# tied low the timer takes the flops as unclocked, so they and the spare gate
+# hang on the clock of the nearest core register, mostly a unit's gated
+# branch, which stops while that unit is idle.
 proc cluster {name x y cells with_flops} {
-  global spares block clock scan_en
+  global spares block scan_en
   set prefix "$spares(prefix)$name"
   set low [odb::dbNet_create $block "${prefix}_low"]
   set tie [odb::dbInst_create $block [master $spares(tie)] "${prefix}_tie"]
@@ -148,6 +184,7 @@ proc cluster {name x y cells with_flops} {
     lappend insts $inst
   }
   if {$with_flops} {
+    set clock [nearest_clock $x $y]
     set gate [odb::dbInst_create $block [master $spares(gate)] "${prefix}_gate"]
     [pin_of $gate CLK] connect $clock
     [pin_of $gate ENA] connect $low

@@ -49,8 +49,8 @@ equiv, bench, coverage, macros, rtl, electrical, parasitics, slack,
 corners, power, exceptions, constrained, clocks, sdc, ir, routing, gatesim
 (24 of 24 gate-level runs), mutants (26 of 30 and 20 of 20, the four
 survivors listed in the testbench notes), goals, record (24 of 24 figures
-within 2% of ``runs/signoff.csv``). Not applicable (6): lock (no
-``../shared/lock`` beside the clone), frozen, rebuilt, antenna, levels (no
+within 2% of ``runs/signoff.csv``). Not applicable (6): lock (the clone
+had no copy of the locked limits to compare with), frozen, rebuilt, antenna, levels (no
 hardened block) and faults (none listed). Failed (1): drc.
 
 ``signoff run --release`` on the same build: ``SIGNOFF FAIL baranof_ltm (not signed
