@@ -32,7 +32,7 @@ CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/
 B := $(FLOW_BUILD)
 LAYOUT_COMMON = flow/settings.tcl flow/open.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place cts route eco finish views picture check-floorplan FORCE
+.PHONY: synth floorplan place cts route eco finish views picture spares-picture check-floorplan FORCE
 FORCE:
 
 # $(call inputs,STAGE,FILES,AFTER): the content sum of a stage's inputs and settings
@@ -105,6 +105,12 @@ $(B)/baranof_ltm.png: $(B)/9_picture.sum
 	TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	openroad -no_init -no_splash -exit flow/picture.tcl > $(B)/logs/9_picture.log 2>&1
 picture: $(B)/baranof_ltm.png
+
+# Picture of the placed spares and the revision group
+$(B)/spares.png: $(B)/3_4_place.odb
+	klayout -zz -r flow/spares_picture.py -rd def_file=$(B)/3_4_place.def \
+	  -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd out=$@ > $(B)/logs/spares_picture.log 2>&1
+spares-picture: $(B)/spares.png
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(B)/3_4_place.odb
