@@ -11,6 +11,7 @@ SIGNOFF_OUT := build/signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/eco.mk
 -include signoff/checks/checks.mk
 -include tests/checks.mk
 
@@ -20,6 +21,7 @@ help:
 	@echo "make ci        landing checks: lock, design, bench, mutants, all bench runs, flow to routing, early sign-off, equivalence"
 	@echo "make signoff   full rebuild to GDS and the sign-off run"
 	@echo "make synth | floorplan | place | cts | route | eco | finish | views | picture"
+	@echo "make eco-metal ECO=eco/NAME   a metal-only ECO on the release build; make rehearsal runs eco/rev01 with sign-off"
 
 # Lint of the RTL with the macro models
 lint:
@@ -44,6 +46,14 @@ signoff: finish views picture
 	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k checks check-final scan-sim fourstate fourstate-netlist || status=1; \
 	exit $$status
+
+# Rehearsal of a metal-only ECO from a clean checkout: the release build, the
+# ECO on it and the ECO's own sign-off. It is part of neither ci nor signoff.
+.PHONY: rehearsal
+rehearsal:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory eco-metal ECO=eco/rev01
+	signoff run eco/rev01/signoff.toml -j 4 --out $(SIGNOFF_OUT)/rev01
 
 # Reference model, generated cases and the top-level bench in Verilator
 BENCH_BUILD := build/bench
