@@ -317,6 +317,40 @@ enable has its own buffer tree to every scan flop and clock gate. In
 ``func`` the block is timed with ``scan_en`` held at 0, so the chip must
 keep it low in functional operation.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.1 the block carries about 1,600 spare cells (1.5% of its
+cells) in its base layers, so that a late functional fix costs metal masks
+only. They stand in about 100 main clusters on a 15.5 um grid over the
+standard-cell rows and in gates-only clusters at the foot of every macro
+channel and every 25 um up it, so that every register is within 25 um of a
+cluster. A main cluster holds ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``,
+``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1``,
+two scan flops and a clock gate, a channel cluster six of those gates. All
+are LVT, with inputs tied low by the cluster's own tie cell and outputs
+open. Their names start with ``spare_`` and carry the cluster
+(``spare_c012_nand2x1``). The spare flops are on the scan chains and are
+clocked from the clock branch of the nearest register, so they toggle only
+while that branch runs. The spare report of the flow lists every spare by
+cluster and location.
+
+``REVISION`` (0x0030) reads 0x1100 in release 1.1: base release 0x11 and
+metal revision 0x00. Each bit comes from a tie-high and a tie-low cell side
+by side (``u_regs.u_file.g_rev_bit[i].u_rev_bit``), and a metal-only change
+flips it by moving the bit's net to the other cell. Software should read
+``REVISION`` to tell metal revisions apart; ``ID`` does not change.
+
+A metal-only ECO is built as ``make eco-metal ECO=eco/NAME`` from the
+release's filled database. Its connection edits, and the patches of RTL,
+model and testbench that it stands for, are kept in ``eco/NAME/``, whose
+notes describe them. The stage routes only the changed nets and writes its
+own GDS, netlist, SPEF and views into ``build/eco/NAME/``. Each ECO has its
+own sign-off configuration with the release's locked limits, in which the
+sign-off command compares the layout with the release database and fails
+on any change to the base layers, ports, pin shapes or outline. The
+rehearsal ECO ``eco/rev01`` is a trial and is not released.
+
 Software
 --------
 

@@ -64,7 +64,10 @@ modes, macros, crossings, inserted scan, power and allowances, and names the
 patched ``design.json`` and the ECO's own files. Its ``[frozen]`` table starts
 from ``build/eco/NAME/release.def``, the release DEF that the ECO started
 from, and keeps the base layers, ports, pins, pin order and outline, and the
-wires on M8, M9, V7 and V8, which hold only the power grid.
+wires on M8, M9, V7 and V8, which hold only the power grid. The repeated
+entries are a copy, so a change to ``signoff/baranof_ltm.toml`` must be made
+in each ECO's configuration too. The wires on M1 to M7 are not frozen,
+because the router may also move wires of neighbouring nets.
 
 rev01
 -----
