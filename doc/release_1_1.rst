@@ -63,3 +63,29 @@ register, and with the clock tree to them they add about 1.0 mW at full
 load and 0.6 to 0.7 mW in the other windows, which takes one pixel in four to
 39.1% of full load. The higher SLVT share comes from the hold repair's setup
 recovery and raises leakage a little.
+
+How it was built and checked
+----------------------------
+
+``make signoff`` in a fresh clone of commit 59a966d (run r24) rebuilt the
+block and ran the sign-off command and the project's own checks. The
+sign-off command ended in ``SIGNOFF FAIL``: 28 checks passed, and the
+equivalence check left 142 of the spare scan flops undecided. The
+rehearsal ECO ``eco/rev01`` ran through ``make rehearsal`` in a fresh clone
+of commit bce5852 (run r25). Its frozen check passed with no cell added,
+removed, moved or resized and 12 nets rerouted, so the ECO changed metal
+only, and its sign-off failed on the same spare flops and on the missing
+record of its own figures.
+
+What is open
+------------
+
+Release 1.1 is not signed off. The undecided spare flops stand in
+``signoff/pending`` with their cause. The spare flops have no counterpart
+in the synthesized netlist and hang on gated clock branches, which the
+power ratio needed; on the free clock the equivalence check passed but one
+pixel in four rose to 40.9% of full load. Release 1.0 (commit 54843f3)
+remains the signed-off hand-off. What the runs leave to the chip is as in
+release 1.0: the SRAM cells of the GDS are empty, the SRAM-pin spacing is
+decided by the chip's DRC, the deck sampled 126 of 630 windows, and timing,
+power and drop that touch an SRAM rest on typical-only views.

@@ -44,3 +44,6 @@ r20,coarse clock gates,sign-off,17.5,0,5.8,,45923,17560,108435,make signoff in a
 r21,grid via stacks,ECO,5.7,0,25.7,,0,38788,115438,flow report of commit 842d877 (stacks at 0.1 um cut pitch and five cuts; SRAM cells empty in the GDS)
 r21,grid via stacks,sign-off checks,11.3,0,8.8,,0,17476,107055,signoff --only drc lvs ir grid macros routing: all pass but the three DRC pending rows with nothing under them; --only size placement routing power slack constrained exceptions --record: all pass; IR 0.42%/0.63%; own checks all pass; views within 0.6 ps
 r22,release 1.0,sign-off,11.3,0,8.8,,0,17476,107055,make signoff in a fresh clone of 54843f3: SIGNOFF PASS (28 passed; 6 N/A); --release on the same build: SIGNOFF PASS; port skew 15.9 ps; clock slew 33.1 ps; IR 0.42%/0.63%; own checks pass
+r23,spares and revision,sign-off checks,20.0,0,9.5,,0,17780,109360,flow of commits b3ec46b and e91a042: 1638 spares (98 main and 38 channel clusters); spare flops behind a spare gate fail the early constrained check; on the free clock power one-in-four 40.9%; on the nearest register's branch 39.1% and idle 11.5%; --record of size placement routing power slack constrained exceptions: all pass
+r24,release 1.1,sign-off,20.0,0,9.5,,0,17780,109360,make signoff in a fresh clone of 59a966d: SIGNOFF FAIL (28 passed; equiv: 142 spare flops undecided); DEF identical to r23; port skew 18.9 ps; clock slew 50.2 ps; IR 0.42%/0.63%; DRC 0 judged
+r25,rehearsal ECO rev01,sign-off,20.0,0,9.5,,0,17780,109360,make rehearsal in a fresh clone of bce5852: frozen passes (0 cells added removed moved resized; 12 nets rerouted); SIGNOFF FAIL on equiv (the same 142 spare flops) and record (no rev01 row)

@@ -20,10 +20,12 @@ cells in the base layers, and a scripted metal-only ECO stage
 `doc/release_1_1.rst` is its release note. The figures below come from run
 r23 (`runs/r23_spares.rst`), the layout of that commit, which the sign-off
 run r24 rebuilt from a fresh clone with a DEF identical byte for byte.
-When this table was written, run r24 (`make signoff` in that clone) had
-passed every sign-off check it had finished and was still running DRC,
-gate-level runs, mutants and equivalence; rows marked r22 still give the
-figures of release 1.0.
+**Release 1.1 is not signed off.** `make signoff` in that clone (run r24,
+`runs/r24_release.rst`) ends in `SIGNOFF FAIL baranof_ltm: 28 passed;
+failed: equiv`: the equivalence check leaves 142 spare scan flops undecided,
+spare flops that have no counterpart in the synthesized netlist and hang
+on gated clock branches. Every other check passed, and the item stands in
+`signoff/pending`.
 
 **Release 1.0** stays buildable from commit 54843f3 (RTL of 9c8a88a,
 constraints of 9ba5a15, grid and GDS merge of 842d877) and was signed off in
@@ -36,15 +38,15 @@ release note.
 | hold at FF and SS, 8 ps uncertainty | 0 ps | +9.5 ps worst slack (FF) | met |
 | register-port clock | 5.0 ns | met in both modes | met |
 | port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off timing and constraint checks pass | met |
-| clock skew at port registers | 5% of the period (34 ps) | 15.9 ps from the mean at SS (931 port registers, r22) | met |
-| clock slew | 60 ps | 33.1 ps (r22) | met |
+| clock skew at port registers | 5% of the period (34 ps) | 18.9 ps from the mean at SS (931 port registers) | met |
+| clock slew | 60 ps | 50.2 ps | met |
 | modes | func, shift with 16 chains | both timed; 16 chains of 1468 or 1469 flops, 196 spare flops among them | met |
 | outline | 2:1, long side west to east, 63% starting utilization | die 341.928 x 173.340 um, core 337.6 x 169.0 um, frozen | met |
 | pins by edge, raw bus in bit order west to east | plan | floorplan check passes; LEF, DEF and GDS pins agree | met |
 | routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7; supply straps on M8 and M9 | met |
-| DRC | no class of error beyond a stock block's | no judged marker in 126 sampled windows (r22), nor in a second draw of 126 (r21) | met |
-| LVS, equivalence | clean | LVS passes (SRAMs as their LEF pins); netlist equals RTL | met |
-| static IR drop per rail at TT | 3% | VDD 0.42%, VSS 0.63% through the 24 um pad array (r22) | met |
+| DRC | no class of error beyond a stock block's | no judged marker in 126 sampled windows (r24) | met |
+| LVS, equivalence | clean | LVS passes (SRAMs as their LEF pins); 142 spare flops undecided in the sign-off equivalence check | open |
+| static IR drop per rail at TT | 3% | VDD 0.42%, VSS 0.63% through the 24 um pad array | met |
 | SLVT share | at most 28% of cells | 6.2% | met |
 | flops behind clock gates | at least 90% | 97.5% | met |
 | idle power, clocks running | at most 15% of full load | 11.5% | met |
@@ -52,7 +54,7 @@ release note.
 | pixel latency without backpressure | at most 20 cycles, fixed | 17 cycles for every beat | met |
 | raw pass-through latency | exactly 3 cycles | 3 | met |
 | throughput, two lanes | 2000 pixels per 1000 cycles | 2000 | met |
-| gate-level runs, mutants | all runs pass; 85% / 70% caught | 24 of 24; 26 of 30 and 20 of 20 (r22) | met |
+| gate-level runs, mutants | all runs pass; 85% / 70% caught | 24 of 24; 26 of 30 and 20 of 20 | met |
 | spare cells | about 1.5%, every register within about 25 um of a cluster | 1,638 cells (1.5% of 109,360), every register within 16.5 um | met |
 | metal revision | `REVISION` from tie cell pairs, movable in metal | 0x1100; all 32 tie cells in the final database | met |
 | size | about 80,000 placed instances, 18 macros | 93,279 synthesized and 109,360 placed cells, 18 macros | over the plan |
@@ -80,7 +82,9 @@ share.
 The rehearsal ECO `eco/rev01` (metal revision 0x01 and a `RIDGE` reset of
 0x0180 from four spare gates) is built and signed off by `make rehearsal`,
 outside `make signoff`, and is not released; its record is
-`runs/r25_rehearsal.rst` once its run ends.
+`runs/r25_rehearsal.rst`. Its frozen check passed with no cell added,
+removed, moved or resized and 12 nets rerouted; its sign-off failed on the
+same spare flops and on a missing record of its figures.
 
 What stays weak: the DRC deck samples 126 of 630 windows a draw; the
 SRAM-pin spacing is decided only by the chip's DRC with the real SRAM
