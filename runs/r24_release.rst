@@ -60,3 +60,24 @@ mutants caught                     26 of 30, 20 of 20  85%, 70%
 The clock slew rose from 33.1 ps (r22) to 50.2 ps, at the clock pin of
 ``u_back.u_out.out_payload[6]``; it was not traced. The port skew counts
 931 port registers of ``clk`` (18.9 ps from a mean of 307.7 ps at SS).
+
+The project's own checks
+------------------------
+
+All ran after the sign-off command on the same build and passed
+(``make signoff`` exited non-zero for the sign-off verdict alone):
+
+.. code-block:: text
+
+   PASS slvt_share 6.2% (6816 of 109360 cells, limit 28%)
+   PASS gated_flops 97.5% (22907 of 23491 flops; limit 90%)
+   PASS power_ratios full 41.60 mW; quarter 16.25 mW (39.1% of full, limit 40%);
+     idle 4.77 mW (11.5% of full, limit 15%)
+   PASS latency pixel 17 cycles (min 17, max 17, limit 20); raw 3 cycles
+   PASS views_timing ss: 3532 arcs within 5 ps or 3%; largest difference +0.9 ps
+   PASS revision   32 tie cells, one of each pair driving its bit
+   PASS spares     1638 cells in place, unused
+   SCAN PASS: 16 chains, 1565 shift cycles at 5.0 ns
+   FOURSTATE PASS: 8 outputs, reset 24 core cycles, run 400 more
+
+The port insertion, views pin and four-state RTL checks passed too.
