@@ -371,12 +371,16 @@ so the rows of the earlier rounds above were numbered on from DR-24.
        fails, while the flow's own check counts only unconstrained endpoints
        and passes.
      - high
-     - The spare flops hang on the core tree. The early sign-off run on the
-       placed design with the flops behind their spare gate (enable tied
-       low) failed the constrained check with 84 unconstrained endpoints,
-       so the flops take the core clock itself.
-     - ``signoff run --early`` on the placed 1.1 design with spares (runs
-       r23 and r24), then the full sign-off run
+     - The spare flops hang behind their cluster's spare gate, whose
+       enable is the core reset (not a constant) and whose clock is a net of
+       the core tree's free branch. The early sign-off run with the enable
+       tied low failed the constrained check with 84 unconstrained endpoints
+       (run r23); with the flops on the clock branch of their nearest
+       register the equivalence check left 142 of them undecided (run r24).
+       With the reset enable they load 0 in every reset and are proved
+       constant (run r26).
+     - ``signoff run --early`` on the placed design with spares (runs r23,
+       r24 and r26; in CI), then the full sign-off run
    * - DR-20
      - Each revision bit's idle tie cell drives nothing. The scan swap and
        scan stitch stages destroy every tie cell without loads, so the masks

@@ -361,16 +361,25 @@ The library has no 2:1 mux, so ``AO22x1`` stands in for one. Every input of
 a cluster is tied low by its own tie cell and every output is open. Cells
 are named ``spare_cNNN_*`` (main) and ``spare_mNNN_*`` (channel), and the
 scan, floorplan and count scripts know them by that prefix. Combinational
-spares and tie cells are dont_touch. The spare flops are not, because the
-clock tree builder must reach them.
+spares and tie cells are dont_touch. The spare flops and clock gates are
+not, because the scan stitch and the clock tree stage connect them.
 
-The spare flops and the spare clock gate's clock pin hang on the clock net
-of the nearest core register, which for most clusters is the branch of a
-unit's clock gate. With the flops behind their own spare gate and its enable
-tied low, the timer took them as unclocked and the early sign-off run failed
-its constrained check, and on the free clock they drew about 1.7 mW in every
-power window. The flops take ``scan_en`` and are stitched into the chains
-like every other flop, with their data input tied low.
+Each main cluster's two spare flops hang behind its own spare clock gate.
+The gate's enable is the core reset, inverted once from the output of the
+reset register (``spares_reset``, driven by ``spares_reset_inv``), and its
+test enable is ``scan_en``. The flops' data is tied low, so they load 0 in
+every reset, shift with the chains, and then hold 0 with their clock
+stopped. The clock tree stage takes the spare gates off the core clock while
+it builds the tree and then hangs each on the clock net of the nearest clock
+gate of the free branch, a few microns away. Two earlier ways failed. With
+the spare gate's enable tied low, the timer took the flops as unclocked and
+the early sign-off run failed its constrained check (DR-19). With the flops
+on the clock branch of their nearest register, which the power ratio of one
+pixel in four needed, the sign-off equivalence check left 142 of them
+undecided (run r24): a flop with no counterpart in the synthesized netlist
+is decided only where it is proved constant, and a flop on a gated branch
+kept whatever value it started with until its unit first ran. With the
+reset enable every spare flop is 0 from reset on.
 
 Each bit of ``REVISION`` is the output of ``ltm_rev_bit``, a ``TIEHIx1`` and
 a ``TIELOx1`` side by side. Both cells are dont_touch from the floorplan

@@ -73,6 +73,10 @@ set spares(flop) SDFHx1
 set spares(flops) 2
 set spares(gate) ICGx1
 set spares(tie) TIELOx1
+set spares(reset_register) {u_core_reset.rst$_*}
+set spares(reset_pin) QN
+set spares(reset_inverter) INVx2
+set spares(reset_net) spares_reset
 set spares(pitch) 15.5
 set spares(reach) 2.0
 set spares(block_rows) 3

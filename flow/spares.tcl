@@ -127,50 +127,37 @@ proc pin_of {inst name} {
 
 set scan_en [[$block findBTerm scan_en] getNet]
 
-# The clock net of the core register nearest a point, through clock gates
-# back to the clock port
-proc clock_root {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] { return [$bterm getName] }
-    set next "NULL"
-    foreach driver [$net getITerms] {
-      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-        set next [[[$driver getInst] findITerm CLK] getNet]
-      }
-    }
-    set net $next
-  }
-  return ""
-}
-set core_registers {}
+# The spare clock gates clear their flops while the core is in reset. Their
+# enable is the core reset, inverted once from the reset register's output
+# beside it; repair buffers the net later like any other.
+set clock_net [[$block findBTerm clk] getNet]
+set reset_register ""
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {[clock_root $net] ne "clk"} continue
-  lassign [$inst getLocation] x y
-  lappend core_registers [list [um $x] [um $y] $net]
+  if {[string match $spares(reset_register) [$inst getName]]} { lappend reset_register $inst }
 }
-proc nearest_clock {x y} {
-  set best 1e9
-  foreach register $::core_registers {
-    lassign $register rx ry net
-    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set found $net
-    }
-  }
-  return $found
+if {[llength $reset_register] != 1} {
+  error "spares: [llength $reset_register] registers match $spares(reset_register), not one"
 }
+set reset_n [[pin_of $reset_register $spares(reset_pin)] getNet]
+if {$reset_n eq "NULL"} { error "spares: $spares(reset_register)/$spares(reset_pin) drives no net" }
+set spare_reset [odb::dbNet_create $block $spares(reset_net)]
+set reset_inverter [odb::dbInst_create $block [master $spares(reset_inverter)] $spares(reset_net)_inv]
+[pin_of $reset_inverter A] connect $reset_n
+[pin_of $reset_inverter Y] connect $spare_reset
+lassign [$reset_register getLocation] rx ry
+$reset_inverter setLocation $rx $ry
+$reset_inverter setPlacementStatus PLACED
 
 # One cluster: gates and, for a main cluster, two scan flops and a clock gate.
-# Every input is tied low by the cluster's own tie cell and every output is
-# open; the flops are stitched later. Behind the spare gate with its enable
-# tied low the timer takes the flops as unclocked, so they and the spare gate
-# hang on the clock of the nearest core register, mostly a unit's gated
-# branch, which stops while that unit is idle.
+# Every gate input is tied low by the cluster's own tie cell and every output
+# is open. The flops' data is tied low too, and they hang behind the cluster's
+# clock gate, whose enable is the core reset and whose test enable is scan_en:
+# they are stitched later, shift with the chains, and load 0 in every reset,
+# so that they hold a known 0 and draw no clock power in functional use. The
+# gate's clock is the core clock here; the clock tree stage moves it to the
+# clock net of the nearest clock gate of the free branch.
 proc cluster {name x y cells with_flops} {
-  global spares block scan_en
+  global spares block scan_en clock_net spare_reset
   set prefix "$spares(prefix)$name"
   set low [odb::dbNet_create $block "${prefix}_low"]
   set tie [odb::dbInst_create $block [master $spares(tie)] "${prefix}_tie"]
@@ -184,15 +171,16 @@ proc cluster {name x y cells with_flops} {
     lappend insts $inst
   }
   if {$with_flops} {
-    set clock [nearest_clock $x $y]
     set gate [odb::dbInst_create $block [master $spares(gate)] "${prefix}_gate"]
-    [pin_of $gate CLK] connect $clock
-    [pin_of $gate ENA] connect $low
+    set gated [odb::dbNet_create $block "${prefix}_gclk"]
+    [pin_of $gate CLK] connect $clock_net
+    [pin_of $gate ENA] connect $spare_reset
     [pin_of $gate SE] connect $scan_en
+    [pin_of $gate GCLK] connect $gated
     lappend insts $gate
     for {set k 0} {$k < $spares(flops)} {incr k} {
       set flop [odb::dbInst_create $block [master $spares(flop)] "${prefix}_flop$k"]
-      [pin_of $flop CLK] connect $clock
+      [pin_of $flop CLK] connect $gated
       [pin_of $flop D] connect $low
       [pin_of $flop SI] connect $low
       [pin_of $flop SE] connect $scan_en
