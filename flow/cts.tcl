@@ -52,19 +52,19 @@ foreach inst [$block getInsts] {
   $sink disconnect
 }
 
-# The spare clock gates wait off the tree too: they clock only their own two
-# flops, in reset and shift, and are then hung on the clock net of the nearest
-# clock gate of the free branch, a few microns away, with no buffer of their own.
-set spare_gates {}
+# The spare clock gates are sinks of the free branch like every other clock
+# gate, so that the tree balances them with the rest; they clock only their own
+# two flops, in reset and shift.
+set spare_gates 0
 foreach inst [$block getInsts] {
   if {![string match $spares(prefix)* [$inst getName]] || ![string match $spares(gate)* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm CLK]
-  if {[$iterm getNet] eq "NULL" || [branch_of [$iterm getNet]] ne "clk"} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL" || [branch_of $net] ne "clk"} {
     error "cts: spare gate [$inst getName] is not on the core clock"
   }
-  lappend spare_gates $inst
-  $iterm disconnect
+  incr spare_gates
 }
+puts "cts: $spare_gates spare gates on the core clock"
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew)
 set_propagated_clock [all_clocks]
@@ -161,33 +161,6 @@ foreach entry $macro_clocks {
     odb::dbNet_destroy $old_net
   }
 }
-
-set free_gates {}
-foreach inst [$block getInsts] {
-  if {[string match $spares(prefix)* [$inst getName]] || ![string match ICG* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  if {$net eq "NULL" || [branch_of $net] ne "clk"} continue
-  lassign [$inst getLocation] x y
-  lappend free_gates [list $x $y $net]
-}
-if {![llength $free_gates]} { error "cts: no clock gate on the free branch for the spare gates" }
-set farthest 0.0
-foreach inst $spare_gates {
-  lassign [$inst getLocation] x y
-  set best 1e30
-  foreach candidate $free_gates {
-    lassign $candidate gx gy net
-    set distance [expr {(abs($gx - $x) + abs($gy - $y)) / double($dbu)}]
-    if {$distance < $best} {
-      set best $distance
-      set best_net $net
-    }
-  }
-  [$inst findITerm CLK] connect $best_net
-  set farthest [expr {max($farthest, $best)}]
-}
-puts [format "cts: %d spare gates on the nets of %d free-branch clock gates, %.1f um away at most" \
-  [llength $spare_gates] [llength $free_gates] $farthest]
 
 # The register-port tree is far shorter than the core's. Both clocks are timed
 # as one in shift mode, so its root waits behind buffers until its registers
