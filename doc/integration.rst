@@ -330,9 +330,12 @@ cluster. A main cluster holds ``INVx2``, ``INVx4``, ``BUFx2``, ``BUFx4``,
 two scan flops and a clock gate, a channel cluster six of those gates. All
 are LVT, with inputs tied low by the cluster's own tie cell and outputs
 open. Their names start with ``spare_`` and carry the cluster
-(``spare_c012_nand2x1``). The spare flops are on the scan chains and are
-clocked from the clock branch of the nearest register, so they toggle only
-while that branch runs. The spare report of the flow lists every spare by
+(``spare_c012_nand2x1``). The spare flops are on the scan chains and hang
+behind their cluster's spare clock gate, whose enable is the core reset and
+whose test enable is ``scan_en``: they load 0 in every reset, shift with the
+chains, and hold 0 with their clock stopped in functional use. A metal-only
+ECO that takes a spare flop into use moves the gate's enable to the logic
+that needs it. The spare report of the flow lists every spare by
 cluster and location.
 
 ``REVISION`` (0x0030) reads 0x1100 in release 1.1: base release 0x11 and

@@ -369,9 +369,12 @@ The gate's enable is the core reset, inverted once from the output of the
 reset register (``spares_reset``, driven by ``spares_reset_inv``), and its
 test enable is ``scan_en``. The flops' data is tied low, so they load 0 in
 every reset, shift with the chains, and then hold 0 with their clock
-stopped. The clock tree stage takes the spare gates off the core clock while
-it builds the tree and then hangs each on the clock net of the nearest clock
-gate of the free branch, a few microns away. Two earlier ways failed. With
+stopped. The spare gates are sinks of the core tree's free branch like every
+other clock gate, so the tree builder balances them with the rest. Hung on
+the nearest free-branch leaf after the tree was built, they added up to
+60 um of wire to leaves the tree had balanced without them, and the port
+registers' clock skew at SS rose to 41.3 ps from the mean against 34 ps
+(run r26, first build). Two earlier ways of clocking the flops failed. With
 the spare gate's enable tied low, the timer took the flops as unclocked and
 the early sign-off run failed its constrained check (DR-19). With the flops
 on the clock branch of their nearest register, which the power ratio of one

@@ -36,33 +36,36 @@ Effect on the figures
 ---------------------
 
 The 1.0 figures are those of runs r21 and r22, the 1.1 figures those of
-runs r23 and r24, on the same routed design (r24 rebuilt it from a fresh
-clone with a DEF identical byte for byte).
+run r26, the layout of commit c0da77e.
 
 =================================  ==============  ==============  ============
 figure                             1.0             1.1             limit
 =================================  ==============  ==============  ============
 synthesized cells                  93,480          93,279
-placed cells                       107,055         109,360
-cell area                          17,476 um2      17,780 um2
+placed cells                       107,055         109,452
+cell area                          17,476 um2      17,796 um2
 utilization of the core            68.0%           68.5%
-setup slack, SS, ``func``          +11.3 ps        +20.0 ps        0
-hold slack, FF                     +8.8 ps         +9.5 ps         0
-SLVT share                         4.4%            6.2%            28%
+setup slack, SS, ``func``          +11.3 ps        +24.3 ps        0
+hold slack, FF                     +8.8 ps         +7.9 ps         0
+port clock skew from the mean, SS  15.9 ps         14.6 ps         34 ps
+SLVT share                         4.4%            4.7%            28%
 flops behind clock gates           97.5%           97.5%           90%
-standard-cell power, full load     40.60 mW        41.60 mW
-one pixel in four                  38.3%           39.1%           40%
-idle, clocks running               10.2%           11.5%           15%
-wire length                        757,910 um      752,609 um
+standard-cell power, full load     40.60 mW        40.80 mW
+one pixel in four                  38.3%           38.8%           40%
+idle, clocks running               10.2%           11.3%           15%
+wire length                        757,910 um      769,032 um
 =================================  ==============  ==============  ============
 
 The spares add 2.2% to the placed cells, since repair and the clock tree
 also grew, and half a point of utilization. The combinational spares draw
-leakage only. The spare flops toggle with the clock branch of their nearest
-register, and with the clock tree to them they add about 1.0 mW at full
-load and 0.6 to 0.7 mW in the other windows, which takes one pixel in four to
-39.1% of full load. The higher SLVT share comes from the hold repair's setup
-recovery and raises leakage a little.
+leakage only. The spare flops hang behind their cluster's spare clock gate,
+whose enable is the core reset: they load 0 in every reset and then hold it
+with their clock stopped. The 98 spare gates are sinks of the core tree's
+free branch, and their clock pins and the 41 tree buffers more that reach
+them run in every window. Against release 1.0 the standard cells draw
+0.2 mW more at full load, 0.3 mW more at one pixel in four and 0.45 mW more
+idle. Hold repair keeps 20 ps
+of setup slack, which recovered the setup margin that release 1.0 had lost.
 
 How it was built and checked
 ----------------------------

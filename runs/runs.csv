@@ -47,3 +47,4 @@ r22,release 1.0,sign-off,11.3,0,8.8,,0,17476,107055,make signoff in a fresh clon
 r23,spares and revision,sign-off checks,20.0,0,9.5,,0,17780,109360,flow of commits b3ec46b and e91a042: 1638 spares (98 main and 38 channel clusters); spare flops behind a spare gate fail the early constrained check; on the free clock power one-in-four 40.9%; on the nearest register's branch 39.1% and idle 11.5%; --record of size placement routing power slack constrained exceptions: all pass
 r24,release 1.1,sign-off,20.0,0,9.5,,0,17780,109360,make signoff in a fresh clone of 59a966d: SIGNOFF FAIL (28 passed; equiv: 142 spare flops undecided); DEF identical to r23; port skew 18.9 ps; clock slew 50.2 ps; IR 0.42%/0.63%; DRC 0 judged
 r25,rehearsal ECO rev01,sign-off,20.0,0,9.5,,0,17780,109360,make rehearsal in a fresh clone of bce5852: frozen passes (0 cells added removed moved resized; 12 nets rerouted); SIGNOFF FAIL on equiv (the same 142 spare flops) and record (no rev01 row)
+r26,spare flops cleared by reset,sign-off checks,24.3,0,7.9,,0,17796,109452,flow of commits d73905c and c0da77e: spare gates enabled by the core reset; hung after the tree (first build) equiv passes but clocks fails on port skew 41.3 ps; as tree sinks (kept) equiv clocks electrical pass; port skew 14.6 ps; clock slew 27.0 ps; power 38.8%/11.3%; --record of size placement routing power slack constrained exceptions: all pass
