@@ -380,7 +380,7 @@ so the rows of the earlier rounds above were numbered on from DR-24.
        With the reset enable they load 0 in every reset and are proved
        constant (run r26).
      - ``signoff run --early`` on the placed design with spares (runs r23,
-       r24 and r26; in CI), then the full sign-off run
+       r24 and r26; in CI), then the full sign-off run (run r27)
    * - DR-20
      - Each revision bit's idle tie cell drives nothing. The scan swap and
        scan stitch stages destroy every tie cell without loads, so the masks

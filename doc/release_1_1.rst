@@ -19,8 +19,9 @@ item                   change
                        each bit from a tie cell pair (specification,
                        Revision; interface, Registers)
 spare cells            1,638 cells in 98 main and 38 channel clusters, fixed
-                       after the first global placement (plan, Spare cells
-                       and the revision)
+                       after the first global placement; the spare flops
+                       behind their cluster's gate, enabled by the core reset
+                       (plan, Spare cells and the revision)
 ECO stage              ``make eco-metal ECO=eco/NAME`` and its sign-off
                        configuration per ECO; ``eco/rev01`` is the rehearsal
                        and is not released
@@ -70,25 +71,23 @@ of setup slack, which recovered the setup margin that release 1.0 had lost.
 How it was built and checked
 ----------------------------
 
-``make signoff`` in a fresh clone of commit 59a966d (run r24) rebuilt the
+``make signoff`` in a fresh clone of commit c0da77e (run r27) rebuilt the
 block and ran the sign-off command and the project's own checks. The
-sign-off command ended in ``SIGNOFF FAIL``: 28 checks passed, and the
-equivalence check left 142 of the spare scan flops undecided. The
-rehearsal ECO ``eco/rev01`` ran through ``make rehearsal`` in a fresh clone
-of commit bce5852 (run r25). Its frozen check passed with no cell added,
+sign-off command ended in ``SIGNOFF PASS baranof_ltm: 29 passed``, and every
+project check passed. An earlier sign-off of release 1.1 (run r24, commit
+59a966d) had failed on 142 spare flops that the equivalence check left
+undecided; run r26 found the cause and changed how the spare flops are
+clocked. The rehearsal ECO ``eco/rev01`` ran through ``make rehearsal`` in
+a fresh clone of commit 10eef06 (run r28) and ended in ``SIGNOFF PASS
+baranof_ltm_rev01: 30 passed``. Its frozen check passed with no cell added,
 removed, moved or resized and 12 nets rerouted, so the ECO changed metal
-only, and its sign-off failed on the same spare flops and on the missing
-record of its own figures.
+only.
 
 What is open
 ------------
 
-Release 1.1 is not signed off. The undecided spare flops stand in
-``signoff/pending`` with their cause. The spare flops have no counterpart
-in the synthesized netlist and hang on gated clock branches, which the
-power ratio needed; on the free clock the equivalence check passed but one
-pixel in four rose to 40.9% of full load. Release 1.0 (commit 54843f3)
-remains the signed-off hand-off. What the runs leave to the chip is as in
-release 1.0: the SRAM cells of the GDS are empty, the SRAM-pin spacing is
-decided by the chip's DRC, the deck sampled 126 of 630 windows, and timing,
-power and drop that touch an SRAM rest on typical-only views.
+Nothing of the sign-off; ``signoff/pending`` is empty. What the runs leave
+to the chip is as in release 1.0: the SRAM cells of the GDS are empty, the
+SRAM-pin spacing is decided by the chip's DRC, the deck sampled 126 of 630
+windows, and timing, power and drop that touch an SRAM rest on typical-only
+views. Release 1.0 (commit 54843f3) stays buildable from its own commit.
