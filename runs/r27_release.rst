@@ -29,6 +29,12 @@ constrained, clocks, sdc, routing, rtl, bench (12 runs), gate-level runs
 (24 of 24), DRC, mutants, goals and record (24 of 24 figures within 2% of
 ``runs/signoff.csv``). ``signoff/pending`` is empty.
 
+``signoff run --release`` on the same build, at four jobs, passed as well:
+
+.. code-block:: text
+
+   SIGNOFF PASS baranof_ltm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Figures
 -------
 

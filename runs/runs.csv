@@ -48,5 +48,5 @@ r23,spares and revision,sign-off checks,20.0,0,9.5,,0,17780,109360,flow of commi
 r24,release 1.1,sign-off,20.0,0,9.5,,0,17780,109360,make signoff in a fresh clone of 59a966d: SIGNOFF FAIL (28 passed; equiv: 142 spare flops undecided); DEF identical to r23; port skew 18.9 ps; clock slew 50.2 ps; IR 0.42%/0.63%; DRC 0 judged
 r25,rehearsal ECO rev01,sign-off,20.0,0,9.5,,0,17780,109360,make rehearsal in a fresh clone of bce5852: frozen passes (0 cells added removed moved resized; 12 nets rerouted); SIGNOFF FAIL on equiv (the same 142 spare flops) and record (no rev01 row)
 r26,spare flops cleared by reset,sign-off checks,24.3,0,7.9,,0,17796,109452,flow of commits d73905c and c0da77e: spare gates enabled by the core reset; hung after the tree (first build) equiv passes but clocks fails on port skew 41.3 ps; as tree sinks (kept) equiv clocks electrical pass; port skew 14.6 ps; clock slew 27.0 ps; power 38.8%/11.3%; --record of size placement routing power slack constrained exceptions: all pass
-r27,release 1.1,sign-off,24.3,0,7.9,,0,17796,109452,make signoff in a fresh clone of c0da77e: SIGNOFF PASS (29 passed; 5 N/A); DEF identical to r26; port skew 14.6 ps; clock slew 27.0 ps; IR 0.46%/0.63%; DRC 0 judged; own checks pass
+r27,release 1.1,sign-off,24.3,0,7.9,,0,17796,109452,make signoff in a fresh clone of c0da77e: SIGNOFF PASS (29 passed; 5 N/A); DEF identical to r26; port skew 14.6 ps; clock slew 27.0 ps; IR 0.46%/0.63%; DRC 0 judged; own checks pass; --release on the same build: SIGNOFF PASS
 r28,rehearsal ECO rev01,sign-off,23.1,0,7.9,,0,17796,109452,make rehearsal in a fresh clone of 10eef06: SIGNOFF PASS baranof_ltm_rev01 (30 passed); frozen passes (0 cells added removed moved resized; 12 nets rerouted)

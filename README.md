@@ -20,7 +20,8 @@ cells in the base layers, and a scripted metal-only ECO stage
 `doc/release_1_1.rst` is its release note. **Release 1.1 is signed off:**
 `make signoff` in a fresh clone of that commit (run r27,
 `runs/r27_release.rst`) ended in `SIGNOFF PASS baranof_ltm: 29 passed`,
-with every project check passing. The figures below come from that run and
+with every project check passing, and `signoff run --release` on the same
+build passed as well. The figures below come from that run and
 from run r26 (`runs/r26_spare_reset.rst`), the same layout, whose filled
 DEF r27 rebuilt identical byte for byte.
 
