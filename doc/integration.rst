@@ -338,11 +338,13 @@ ECO that takes a spare flop into use moves the gate's enable to the logic
 that needs it. The spare report of the flow lists every spare by
 cluster and location.
 
-``REVISION`` (0x0030) reads 0x1100 in release 1.1: base release 0x11 and
-metal revision 0x00. Each bit comes from a tie-high and a tie-low cell side
-by side (``u_regs.u_file.g_rev_bit[i].u_rev_bit``), and a metal-only change
-flips it by moving the bit's net to the other cell. Software should read
-``REVISION`` to tell metal revisions apart; ``ID`` does not change.
+``REVISION`` (0x0030) reads 0x1200 in release 1.2 (base release 0x12,
+metal revision 0x00), and read 0x1100 in release 1.1. Each bit comes from a
+tie-high and a tie-low cell side by side
+(``u_regs.u_file.g_rev_bit[i].u_rev_bit``), and a metal-only change flips it
+by moving the bit's net to the other cell. Software should read
+``REVISION`` to tell releases and metal revisions apart, since ``ID`` does
+not change.
 
 A metal-only ECO is built as ``make eco-metal ECO=eco/NAME`` from the
 release's filled database. Its connection edits, and the patches of RTL,

@@ -250,7 +250,7 @@ address          name               bits    access  reset                       
 0x0024           ``RECIP_ROW_H``    19:0    RW      4369                        round(2^20 / ``row_h``)
 0x0028           ``RIDGE``          15:0    RW      0x0100                      solver ridge
 0x002C           ``WEIGHT_CAP``     15:0    RW      0x0400                      largest bin weight in the fit
-0x0030           ``REVISION``       15:0    RO      0x1100                      base release 15:8, metal revision 7:0
+0x0030           ``REVISION``       15:0    RO      0x1200                      base release 15:8, metal revision 7:0
 0x0100 + 4i      ``TONE[i]``        15:0    RW      0x1000                      tone curve point i (0 to 63), Q4.12
 ===============  =================  ======  ======  ==========================  ======================================
 

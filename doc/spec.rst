@@ -226,9 +226,9 @@ Revision
 --------
 
 ``REVISION`` (0x0030, read-only) tells software which layout it runs on.
-Bits 15:8 hold the base release, 0x11 for release 1.1, and bits 7:0 the
-metal revision, 0x00 for the base masks; bits 31:16 read 0. Writes are
-ignored, and no reset changes the value.
+Bits 15:8 hold the base release (0x12 for release 1.2, 0x11 for release
+1.1), and bits 7:0 the metal revision, 0x00 for the base masks. Bits 31:16
+read 0. Writes are ignored, and no reset changes the value.
 
 Each of the 16 bits is a constant that a change of metal alone can flip.
 The bit is the output of a tie-high cell or of a tie-low cell that stand

@@ -1167,7 +1167,10 @@ static void case_revision(const char *root)
     read_register(REG_REVISION, 0xffffffff);
     write_register(REG_REVISION, 0);
     read_register(REG_REVISION, 0xffffffff);
-    write_register(REG_REVISION, ~LTM_REVISION);
+    /* The stimulus is kept as released in 1.1, so this is the complement
+     * of 0x1100. With the two writes above, every bit is still written both
+     * ways. */
+    write_register(REG_REVISION, ~0x00001100u);
     read_register(REG_REVISION, 0xffffffff);
 
     /* the neighbours and every address one bit away keep their own values */

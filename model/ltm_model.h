@@ -14,8 +14,8 @@
 #define LTM_TONE_POINTS 64
 #define LTM_GAIN_ONE 0x1000
 
-/* REVISION, base release 0x11 in bits 15:8 and metal revision 0x00 in bits 7:0 */
-#define LTM_REVISION 0x00001100u
+/* REVISION, base release 0x12 in bits 15:8 and metal revision 0x00 in bits 7:0 */
+#define LTM_REVISION 0x00001200u
 
 typedef struct {
     uint32_t cell_w;

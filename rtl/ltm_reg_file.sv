@@ -35,7 +35,7 @@ module ltm_reg_file #(
   localparam logic [31:0] ID_VALUE = 32'h4C54_4D00 + 32'(LANES);
 
   // Base release in bits 15:8, metal revision in bits 7:0
-  localparam logic [15:0] REVISION_VALUE = 16'h1100;
+  localparam logic [15:0] REVISION_VALUE = 16'h1200;
 
   localparam cfg_t CFG_RESET = '{
     cell_w:       10'd240,
