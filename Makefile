@@ -21,7 +21,8 @@ help:
 	@echo "make ci        landing checks: lock, design, bench, mutants, all bench runs, flow to routing, early sign-off, equivalence"
 	@echo "make signoff   full rebuild to GDS and the sign-off run"
 	@echo "make synth | floorplan | place | cts | route | eco | finish | views | picture"
-	@echo "make eco-metal ECO=eco/NAME   a metal-only ECO on the release build; make rehearsal runs eco/rev01 with sign-off"
+	@echo "make base BASE=REL            the filled database of a base release (1.2 is this checkout's make finish)"
+	@echo "make eco-metal ECO=eco/NAME   a metal-only ECO on the base that eco/NAME/base names; make rehearsal runs eco/rev01 with sign-off"
 
 # Lint of the RTL with the macro models
 lint:
@@ -47,11 +48,11 @@ signoff: finish views picture
 	$(MAKE) --no-print-directory -k checks check-final scan-sim fourstate fourstate-netlist || status=1; \
 	exit $$status
 
-# Rehearsal of a metal-only ECO from a clean checkout: the release build, the
-# ECO on it and the ECO's own sign-off. It is part of neither ci nor signoff.
+# Rehearsal of a metal-only ECO from a clean checkout: the build of its base,
+# the ECO on it and the ECO's own sign-off. It is part of neither ci nor signoff.
 .PHONY: rehearsal
 rehearsal:
-	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory base BASE=$$(cat eco/rev01/base)
 	$(MAKE) --no-print-directory eco-metal ECO=eco/rev01
 	signoff run eco/rev01/signoff.toml -j 4 --out $(SIGNOFF_OUT)/rev01
 

@@ -346,15 +346,17 @@ by moving the bit's net to the other cell. Software should read
 ``REVISION`` to tell releases and metal revisions apart, since ``ID`` does
 not change.
 
-A metal-only ECO is built as ``make eco-metal ECO=eco/NAME`` from the
-release's filled database. Its connection edits, and the patches of RTL,
-model and testbench that it stands for, are kept in ``eco/NAME/``, whose
-notes describe them. The stage routes only the changed nets and writes its
-own GDS, netlist, SPEF and views into ``build/eco/NAME/``. Each ECO has its
-own sign-off configuration with the release's locked limits, in which the
-sign-off command compares the layout with the release database and fails
-on any change to the base layers, ports, pin shapes or outline. The
-rehearsal ECO ``eco/rev01`` is a trial and is not released.
+A metal-only ECO is made for one base release, 1.1 or 1.2, and is built as
+``make eco-metal ECO=eco/NAME`` from the filled database of that base.
+Release 1.2 is built from the current sources, and release 1.1 from its own
+commit (``make base BASE=1.1``). Its connection edits, and the patches of
+RTL, model and testbench that it stands for, are kept in ``eco/NAME/``,
+whose notes describe them. The stage routes only the changed nets and writes
+its own GDS, netlist, SPEF and views into ``build/eco/NAME/``. Each ECO has
+its own sign-off configuration with the release's locked limits, in which
+the sign-off command compares the layout with the base database and fails on
+any change to the base layers, ports, pin shapes or outline. The rehearsal
+ECO ``eco/rev01`` is a trial and is not released.
 
 Software
 --------

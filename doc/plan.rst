@@ -394,18 +394,22 @@ beside the register file.
 Metal-only changes
 ------------------
 
-A metal-only ECO starts from the filled database of the release build and
-changes connections only: pins are taken off their nets and put on others,
-spares are taken into use and revision bits are moved to the other cell of
-their pair. The wires of the changed nets are destroyed and routed again
-incrementally, and no cell is added, moved, resized or removed, fill
+A metal-only ECO starts from the filled database of the base release that it
+names and changes connections only: pins are taken off their nets and put on
+others, spares are taken into use and revision bits are moved to the other
+cell of their pair. The wires of the changed nets are destroyed and routed
+again incrementally, and no cell is added, moved, resized or removed, fill
 included. The stage clears dont_touch on exactly the cells and nets that it
 edits and sets it again afterwards. Where the detailed router stops on a pin
 without an access point on a net that the ECO did not touch (DRT-1231), that
 net is rerouted too. Each ECO's RTL, model and testbench changes are patches
-that are applied to a copy, so the release keeps its own sources, and each
-ECO is signed off against the release database with base layers, ports,
-pins and outline frozen.
+that are applied to a copy of the base's sources, so the base keeps its own,
+and each ECO is signed off against the base database with base layers,
+ports, pins and outline frozen. Each release changes the base layers, so
+each is a base of its own. The current checkout is built by ``make finish``,
+and an older release is built by ``make base`` from its own commit, so the
+base of an ECO made for an earlier release does not follow later changes of
+the layout scripts.
 
 Floorplan
 ---------

@@ -1,22 +1,42 @@
 Metal-only ECOs
 ===============
 
-Each ECO is a folder here that changes the filled database of the release
-build with metal alone. ``make eco-metal ECO=eco/NAME`` builds it into
-``build/eco/NAME`` from ``$(FLOW_BUILD)/7_1_fill.odb``, and
+Each ECO is a folder here that changes the filled database of one base
+release with metal alone. ``make eco-metal ECO=eco/NAME`` builds it into
+``build/eco/NAME`` from the filled database of its base, and
 ``eco/NAME/signoff.toml`` signs it off with the release's locked limits.
-The release's RTL and scripts stay as they are, so make still rebuilds the
-release database.
+The base's RTL and scripts stay as they are, so make still rebuilds the
+base database.
 
 An ECO folder holds:
 
 =================  ==========================================================
+``base``           the base release, one line (``1.2``)
 ``edits.tcl``      connection edits, sourced by ``flow/eco_metal.tcl``
 ``*.patch``        unified diffs of ``rtl/``, ``model/``, ``tb/`` and ``doc/``
+                   of the base
 ``signoff.toml``   the ECO's sign-off configuration
 =================  ==========================================================
 
-make copies the sources to ``build/eco/NAME/src``, applies the patches to the
+Base releases
+-------------
+
+Every release has base layers of its own, so an ECO is made for one base
+release, and its patches and edits fit that base alone. The current checkout
+is its own base (release 1.2) and is built by ``make finish`` into
+``build/flow``. An older base is built from its own commit by
+``make base BASE=REL``: for release 1.1 (commit c0da77e) make checks out a
+git worktree in ``build/base/1.1/src`` and runs that commit's own
+``make finish`` there, with the worktree's own build folder
+(``build/base/1.1/src/build/flow``). ``make base BASE=1.2`` is the same as
+``make finish``. Each base prints the sha256 of its filled DEF at the end.
+Release 1.0 has no spare cells and no revision register, so it is no base.
+Only the database and the sources come from the base. The ECO stage, the
+synthesis of the patched RTL, the constraints and the sign-off
+configuration are those of the current checkout.
+
+make copies the base's ``rtl/``, ``model/``, ``tb/``, ``doc/`` and
+``design.json`` to ``build/eco/NAME/src``, applies the patches to the
 copy without fuzz, points the copy's bench at the copy's cases, regenerates
 them with the patched model and synthesizes the patched RTL into
 ``build/eco/NAME/1_synth/synth.v``, the ECO's ``files.synth``.

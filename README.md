@@ -108,8 +108,9 @@ check among them. Other
 targets are `make bench` (the twelve testbench runs), `make units` (the unit
 benches), `make cases` (regenerates the test cases from the C model), and
 `make synth`, `place`, `cts`, `route`, `eco`, `finish`, `views` and `picture`
-for the layout stages, `make eco-metal ECO=eco/NAME` for a metal-only ECO on
-the release build and `make rehearsal` for the rehearsal ECO with its
+for the layout stages, `make base BASE=1.1` to build an earlier release from
+its own commit, `make eco-metal ECO=eco/NAME` for a metal-only ECO on the
+base release that it names and `make rehearsal` for the rehearsal ECO with its
 sign-off.
 
 The project needs the installed `signoff` command (sign-off), the team's
