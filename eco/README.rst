@@ -92,12 +92,14 @@ because the router may also move wires of neighbouring nets.
 rev01
 -----
 
-The rehearsal ECO, which is not released. It raises the metal revision to
-0x01 by moving the readers of revision bit 0 from the tie-low net of its pair
-to the tie-high one. It also sets the reset value of ``RIDGE`` to 0x0180: bit
-7 of ``RIDGE`` is bit 23 of the packed configuration in the staging and the
+The rehearsal ECO on release 1.2, which is not released. It raises
+``REVISION`` from 0x1200 to 0x1201 by moving the readers of revision bit 0,
+the only bit that differs, from the tie-low net of its pair to the tie-high
+one. It also sets the reset value of ``RIDGE`` to 0x0180: bit 7 of
+``RIDGE`` is bit 23 of the packed configuration in the staging and the
 shadow register, and the D input of each of the two flops becomes the core
 reset OR its old D, from a spare NOR2 and inverter of the nearest cluster.
 The model's patch adds reads of ``RIDGE`` and ``REVISION`` at reset to the
-revision case. ``make rehearsal`` builds the release, this ECO and its whole
-sign-off.
+revision case. ``make rehearsal`` builds its base, this ECO and its whole
+sign-off. Runs r25 and r28 rehearsed the same edits on release 1.1, from
+0x1100 to 0x1101.

@@ -11,7 +11,7 @@ diff -ruN a/model/ltm_gen.c b/model/ltm_gen.c
      configure(&small, tone_lift);
      raw_traffic(RAW_RANDOM);
  
-@@ -1192,6 +1195,7 @@
+@@ -1195,6 +1198,7 @@
      wait_pixels(f1.first + 1500);
      op(OP_CORE_RESET, 0x800000 | (REG_REVISION / 4) << 16 | 40, (uint32_t)f2.first, (uint32_t)f1.first);
      read_register(REG_REVISION, 0xffffffff);
@@ -26,10 +26,10 @@ diff -ruN a/model/ltm_model.h b/model/ltm_model.h
  #define LTM_TONE_POINTS 64
  #define LTM_GAIN_ONE 0x1000
  
--/* REVISION, base release 0x11 in bits 15:8 and metal revision 0x00 in bits 7:0 */
--#define LTM_REVISION 0x00001100u
-+/* REVISION, base release 0x11 in bits 15:8 and metal revision 0x01 in bits 7:0 */
-+#define LTM_REVISION 0x00001101u
+-/* REVISION, base release 0x12 in bits 15:8 and metal revision 0x00 in bits 7:0 */
+-#define LTM_REVISION 0x00001200u
++/* REVISION, base release 0x12 in bits 15:8 and metal revision 0x01 in bits 7:0 */
++#define LTM_REVISION 0x00001201u
  
  typedef struct {
      uint32_t cell_w;

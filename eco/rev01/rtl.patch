@@ -5,8 +5,8 @@ diff -ruN a/rtl/ltm_reg_file.sv b/rtl/ltm_reg_file.sv
    localparam logic [31:0] ID_VALUE = 32'h4C54_4D00 + 32'(LANES);
  
    // Base release in bits 15:8, metal revision in bits 7:0
--  localparam logic [15:0] REVISION_VALUE = 16'h1100;
-+  localparam logic [15:0] REVISION_VALUE = 16'h1101;
+-  localparam logic [15:0] REVISION_VALUE = 16'h1200;
++  localparam logic [15:0] REVISION_VALUE = 16'h1201;
  
    localparam cfg_t CFG_RESET = '{
      cell_w:       10'd240,
