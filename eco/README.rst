@@ -79,15 +79,16 @@ scene before and after.
 Its sign-off
 ------------
 
-``signoff.toml`` includes the release's locked limits, repeats the release's
-modes, macros, crossings, inserted scan, power and allowances, and names the
-patched ``design.json`` and the ECO's own files. Its ``[frozen]`` table starts
-from ``build/eco/NAME/release.def``, the release DEF that the ECO started
-from, and keeps the base layers, ports, pins, pin order and outline, and the
-wires on M8, M9, V7 and V8, which hold only the power grid. The repeated
-entries are a copy, so a change to ``signoff/baranof_ltm.toml`` must be made
-in each ECO's configuration too. The wires on M1 to M7 are not frozen,
-because the router may also move wires of neighbouring nets.
+``signoff.toml`` includes the release's locked limits and
+``signoff/baranof_ltm.common.toml``, which holds the modes, macros,
+crossings, inserted scan, power and allowances that the release
+configuration includes too, so the two cannot drift apart. It names the
+patched ``design.json`` and the ECO's own files. Its ``[frozen]`` table
+starts from ``build/eco/NAME/release.def``, the filled DEF of the base that
+the ECO started from, and keeps the base layers, ports, pins, pin order and
+outline, and the wires on M8, M9, V7 and V8, which hold only the power
+grid. The wires on M1 to M7 are not frozen, because the router may also
+move wires of neighbouring nets.
 
 rev01
 -----
