@@ -117,6 +117,16 @@ check-floorplan: $(B)/3_4_place.odb
 	$(call run_pnr,flow/check_floorplan.tcl,$(B)/logs/check_floorplan.log)
 	@grep -E '^(PASS|FAIL)' $(B)/logs/check_floorplan.log
 
+# Placed cells by group, and the clock report of the routed design: gate
+# enable slack at SS and the port registers' mean arrival, split by cause
+.PHONY: cell-groups report-clock
+cell-groups: $(B)/7_1_fill.odb
+	python3 flow/cell_groups.py $(B)/7_1_fill.def $(SYNTH_OUT) | tee $(B)/reports/cell_groups.txt
+
+report-clock: $(B)/6_eco.odb
+	$(call run_pnr,flow/report_clock.tcl,$(B)/logs/report_clock.log)
+	@cat $(B)/reports/clock.txt | grep -v '^gate '
+
 # Revision tie cells and spares in the final database
 .PHONY: check-final
 check-final: $(B)/7_1_fill.odb

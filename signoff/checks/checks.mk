@@ -39,7 +39,7 @@ check-gated_flops:
 # Clock arrival at the port registers, SS and FF, routed parasitics
 check-port_skew:
 	@mkdir -p $(CHECKS_BUILD)
-	@$(CHECKS_LIB_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(SDC_FUNC) \
+	@$(CHECKS_LIB_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(SDC_FUNC) CHECK_LIST=$(CHECKS_BUILD)/port_registers.txt \
 	  sta -no_init -no_splash -threads $(CHECKS_THREADS) -exit \
 	  signoff/checks/port_skew.tcl > $(CHECKS_BUILD)/port_skew.log 2>&1; status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/port_skew.log || echo "FAIL port_skew no verdict"; \
@@ -132,13 +132,25 @@ $(CHECKS_GATESIM)/%.vcd: $(CHECKS_GATESIM)/windows.txt $(CHECKS_GATESIM_FILES)
 
 $(CHECKS_GATESIM)/%.power.json: $(CHECKS_GATESIM)/%.vcd signoff/checks/power.tcl $(CHECKS_NETLIST) $(CHECKS_SPEF)
 	rm -f $@
-	$(CHECKS_LIB_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(SDC_FUNC) \
+	$(CHECKS_LIB_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(SDC_FUNC) CHECK_LIST=$(CHECKS_BUILD)/port_registers.txt \
 	  CHECK_POWER_DIR=$(CHECKS_GATESIM) CHECK_WINDOW=$* sta -no_init -no_splash -exit signoff/checks/power.tcl \
 	  > $(CHECKS_GATESIM)/$*.power.log 2>&1
 CHECKS_POWER_FILES = $(foreach window,$(CHECKS_WINDOWS),$(CHECKS_GATESIM)/$(window).power.json)
 .SECONDARY: $(CHECKS_GATESIM)/windows.txt $(foreach window,$(CHECKS_WINDOWS),$(CHECKS_GATESIM)/$(window).vcd)
 .PHONY: checks-power
 checks-power: $(CHECKS_POWER_FILES)
+
+# Clock group power of each window by part of the tree, a report beside the
+# power check
+$(CHECKS_GATESIM)/%.clock_power.txt: $(CHECKS_GATESIM)/%.vcd signoff/checks/clock_power.tcl $(CHECKS_NETLIST) $(CHECKS_SPEF)
+	rm -f $@
+	$(CHECKS_LIB_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(SDC_FUNC) \
+	  CHECK_POWER_DIR=$(CHECKS_GATESIM) CHECK_WINDOW=$* sta -no_init -no_splash -exit signoff/checks/clock_power.tcl \
+	  > $(CHECKS_GATESIM)/$*.clock_power.log 2>&1 || { tail -n 3 $(CHECKS_GATESIM)/$*.clock_power.log; exit 1; }
+	test -s $@
+.PHONY: clock-power
+clock-power: $(foreach window,$(CHECKS_WINDOWS),$(CHECKS_GATESIM)/$(window).clock_power.txt)
+	@cat $^
 
 # Each job takes one thread. A failed simulation or power run leaves no
 # report behind to be judged.
