@@ -1,6 +1,6 @@
 # Clock tree: registers and clock gates only. The macro clock pins wait off the
-# tree and are then hung on an early leaf near their channel, about 40 ps ahead
-# of the registers, which covers most of the macros' hold time.
+# tree and are then hung on an early net of it, each macro as early as its own
+# write paths need for hold at FF and its setup slack at SS allows.
 
 source flow/open.tcl
 flow_open $build/3_4_place.odb
@@ -72,8 +72,8 @@ estimate_parasitics -placement
 
 # The mean latency of the registers of a clock and the latency at each tree
 # buffer's output, at the slow corner of the functional mode
-proc latency_at {pin {clock clk}} {
-  with_output_to_variable text { report_arrival -scene func_slow -digits 3 $pin }
+proc latency_at {pin {clock clk} {scene func_slow}} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
   if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return [expr {($early + $late) / 2}]
   }
@@ -162,6 +162,84 @@ foreach entry $macro_clocks {
   }
 }
 
+# Each macro's lead is then set from its own paths. Its write side (inputs)
+# needs the lead for hold at FF and pays it in setup at SS, and its read side
+# gains it. The gate in front of a macro drives the macro's large clock pin,
+# so its delay is measured on the first hang and not assumed.
+proc macro_paths {inst} {
+  set name [$inst getName]
+  set inputs {}
+  foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} { lappend inputs $pin }
+  }
+  set figures {}
+  foreach {scene delay} {func_fast min func_slow max} {
+    set path [lindex [find_timing_paths -to $inputs -path_delay $delay -scenes $scene] 0]
+    lappend figures [expr {$path eq "" ? 1e3 : [get_property $path slack]}]
+  }
+  set path [lindex [find_timing_paths -from [get_cells $name] -path_delay max -scenes func_slow] 0]
+  lappend figures [expr {$path eq "" ? 1e3 : [get_property $path slack]}]
+  return $figures
+}
+proc clock_driver_latency {net scene} {
+  set driver [net_driver $net]
+  latency_at [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] clk $scene
+}
+foreach entry $tree_buffers {
+  lappend tree_buffers_fast [linsert $entry 3 [latency_at [get_pins [[lindex $entry 0] getName]/Y] clk func_fast]]
+}
+for {set round 1} {$round <= $cts(macro_rounds)} {incr round} {
+  set moved 0
+  foreach entry $macro_clocks {
+    lassign $entry inst sink old_net branch pin_x pin_y
+    set pin [get_pins [$inst getName]/clk]
+    lassign [macro_paths $inst] hold setup read
+    set pin_fast [latency_at $pin clk func_fast]
+    set pin_slow [latency_at $pin clk func_slow]
+    set room [expr {($setup - $cts(macro_setup_keep)) * $pin_fast / $pin_slow}]
+    set surplus [expr {$hold - $cts(macro_hold_aim) - $cts(macro_step)}]
+    if {$surplus < -2 * $cts(macro_step)} {
+      if {$room < $cts(macro_step)} continue
+      set shift [expr {min(-$surplus, $room)}]
+    } elseif {$room < 0 && $surplus > 0} {
+      set shift [expr {max($room, -$surplus)}]
+    } else {
+      continue
+    }
+    puts [format "cts: round %d %s hold %.1f setup %.1f read %.1f, clock %.1f ps at FF, %.1f at SS, wants %.1f ps earlier at FF" \
+      $round [$inst getName] $hold $setup $read $pin_fast $pin_slow $shift]
+    if {abs($shift) < $cts(macro_step)} continue
+    set net [$sink getNet]
+    set through [expr {$pin_fast - [clock_driver_latency $net func_fast]}]
+    set want [expr {$pin_fast - $shift - $through}]
+    set best ""
+    set best_cost 1e30
+    foreach candidate $tree_buffers_fast {
+      lassign $candidate buffer candidate_net latency latency_fast candidate_branch
+      if {$candidate_branch ne $branch || $candidate_net eq $net} continue
+      lassign [$buffer getLocation] x y
+      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+      if {$distance > $cts(macro_lead_reach)} continue
+      set cost [expr {abs($latency_fast - $want) + 0.1 * $distance}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $candidate_net
+      }
+    }
+    if {$best eq "" || $best_cost > abs($shift)} continue
+    $sink connect $best
+    incr moved
+  }
+  estimate_parasitics -placement
+  if {!$moved} break
+}
+foreach entry $macro_clocks {
+  lassign $entry inst
+  lassign [macro_paths $inst] hold setup read
+  puts [format "cts: %s at %.1f ps at FF and %.1f at SS, hold %.1f ps, setup %.1f, read %.1f" [$inst getName] \
+    [latency_at [get_pins [$inst getName]/clk] clk func_fast] [latency_at [get_pins [$inst getName]/clk] clk func_slow] $hold $setup $read]
+}
+
 # The register-port tree is far shorter than the core's. Both clocks are timed
 # as one in shift mode, so its root waits behind buffers until its registers
 # meet the core registers' mean latency; that spares hold buffers on every
@@ -178,54 +256,8 @@ while {$port_mean < $mean - $cts(balance_tolerance) && $inserted < 40} {
 }
 puts [format "cts: reg_clk behind %d delay buffers, mean latency %.1f ps over %d registers" $inserted $port_mean $port_count]
 
-# Port registers, found from the ports through repeaters
-proc is_repeater {pin} {
-  regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $pin] ref_name]
-}
-proc port_loads {net} {
-  set found {}
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
-    if {[is_repeater $pin]} {
-      set out [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==output"]
-      lappend found {*}[port_loads [get_nets -of_objects $out]]
-    } else {
-      lappend found $pin
-    }
-  }
-  return $found
-}
-proc port_driver {net} {
-  set pin [get_pins -quiet -of_objects $net -filter "direction==output"]
-  if {[llength $pin] != 1} { return "" }
-  if {[is_repeater $pin]} {
-    set in [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction==input"]
-    return [port_driver [get_nets -of_objects $in]]
-  }
-  return $pin
-}
-proc is_flop_pin {pin} {
-  regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]
-}
-proc port_registers {} {
-  set registers {}
-  foreach port [get_ports -filter "direction==input"] {
-    set name [get_name $port]
-    if {[string match scan_* $name] || $name in {clk reg_clk}} continue
-    foreach pin [port_loads [get_nets [get_name $port]]] {
-      if {[is_flop_pin $pin] && [get_property $pin lib_pin_name] eq "D"} {
-        lappend registers [get_name [get_cells -of_objects $pin]]
-      }
-    }
-  }
-  foreach port [get_ports -filter "direction==output"] {
-    if {[string match scan_* [get_name $port]]} continue
-    set pin [port_driver [get_nets [get_name $port]]]
-    if {$pin ne "" && [is_flop_pin $pin]} {
-      lappend registers [get_name [get_cells -of_objects $pin]]
-    }
-  }
-  lsort -unique $registers
-}
+# Port registers, as the sign-off clocks check counts them
+source flow/port_registers.tcl
 
 proc iterm_latency {iterm} {
   latency_at [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -287,7 +319,7 @@ proc move_sink {iterm lead nets moved_count} {
 proc balance_port_gates {mean} {
   set block [ord::get_db_block]
   set leads [dict create]
-  foreach name [port_registers] {
+  foreach name [port_registers clk func_slow] {
     set clock_pin [[$block findInst $name] findITerm CLK]
     if {$clock_pin eq "NULL"} continue
     set branch [branch_of [$clock_pin getNet]]
@@ -313,7 +345,7 @@ proc balance_port_registers {mean allow_moves} {
   set nets [clock_nets_by_branch]
   set moved [dict create]
   set counts {late 0 early 0 left 0}
-  foreach name [port_registers] {
+  foreach name [port_registers clk func_slow] {
     set inst [$block findInst $name]
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL"} continue

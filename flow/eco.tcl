@@ -11,7 +11,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 flow_report 6_eco_before
 
 global_route -start_incremental
-repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -setup -setup_margin $route(setup_margin)
 repair_timing -hold -hold_margin $place(hold_margin) -setup_margin $place(hold_setup_margin)
 detailed_placement
 global_route -end_incremental

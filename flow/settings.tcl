@@ -102,11 +102,22 @@ set place(port_buffer) BUFx2_ASAP7_75t_L
 # Clock tree
 set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts(root_buffer) BUFx24_ASAP7_75t_L
-set cts(max_skew) 25
+# The tree builder keeps about 45 ps back for what legalizing and routing add
+# to a tree with skew on purpose. At a limit of 25 ps it delayed whole
+# branches to stay inside it, which cost about 55 ps of latency and 0.7 mW in
+# every window (run r30). At 54 ps it builds the tree it would build unbound.
+set cts(max_skew) 54
 set cts(clock_layer) M5
 set cts(macro_lead) 40
 set cts(macro_reach) 60
 set cts(macro_gate_delay) 20
+# Each macro's lead comes from its own paths: hold at FF with 20 ps in hand,
+# setup at SS with at least 80 ps left for the wires to come
+set cts(macro_rounds) 3
+set cts(macro_hold_aim) 20
+set cts(macro_setup_keep) 80
+set cts(macro_step) 4
+set cts(macro_lead_reach) 120
 set cts(delay_buffer) BUFx4f_ASAP7_75t_L
 set cts(balance_tolerance) 10
 set cts(port_tolerance) 10
@@ -118,6 +129,12 @@ set cts(delay_step) 12
 set route(signal_layers) M2-M7
 set route(clock_layers) M4-M7
 set route(adjustment) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+# Setup repair on the routed estimate keeps 10 ps in hand at SS, and cells
+# with more slack than that are sized down for power
+set route(setup_margin) 10
+set route(recover_power) 100
+set route(recover_setup_margin) 10
+set route(flop_cell) SDFHx1_ASAP7_75t_L
 
 # Fill
 set fill(cells) {}
