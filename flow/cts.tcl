@@ -299,7 +299,8 @@ proc move_sink {iterm lead nets moved_count} {
   foreach candidate [dict get $nets $branch] {
     lassign $candidate other latency x y
     if {$other eq $net} continue
-    if {[dict exists $moved [$other getName]] && [dict get $moved [$other getName]] >= $::cts(port_moves_per_net)} continue
+    set taken [expr {[dict exists $moved [$other getName]] ? [dict get $moved [$other getName]] : 0}]
+    if {$taken >= $::cts(port_moves_per_net)} continue
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
     if {$distance > $::cts(port_reach)} continue
     set cost [expr {abs($latency + 0.1 * $distance - $want)}]

@@ -102,11 +102,11 @@ set place(port_buffer) BUFx2_ASAP7_75t_L
 # Clock tree
 set cts(buffers) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set cts(root_buffer) BUFx24_ASAP7_75t_L
-# The tree builder keeps about 45 ps back for what legalizing and routing add
-# to a tree with skew on purpose. At a limit of 25 ps it delayed whole
-# branches to stay inside it, which cost about 55 ps of latency and 0.7 mW in
-# every window (run r30). At 54 ps it builds the tree it would build unbound.
-set cts(max_skew) 54
+# At a skew limit of 54 ps, where the tree builder builds the tree it would
+# build unbound, the clock group fell by 0.7 mW in every window, but the port
+# registers spread to 34.2 ps from the mean against the limit of 34 (run
+# r31). The limit stays at 25 ps.
+set cts(max_skew) 25
 set cts(clock_layer) M5
 set cts(macro_lead) 40
 set cts(macro_reach) 60
@@ -122,7 +122,11 @@ set cts(delay_buffer) BUFx4f_ASAP7_75t_L
 set cts(balance_tolerance) 10
 set cts(port_tolerance) 10
 set cts(port_reach) 60
-set cts(port_moves_per_net) 4
+# No port register or gate moves to another net. With sign-off's 931 port
+# registers the stage moved 86 registers and 9 gates, and the nets that took
+# them grew so slow that two spare flops at chain ends came 34.6 ps after the
+# mean (run r31). Late port registers stay where the tree put them.
+set cts(port_moves_per_net) 0
 set cts(delay_step) 12
 
 # Routing
