@@ -211,7 +211,7 @@ and the frame start gate against the solver held.
      - severity
      - fix
      - covered by
-   * - DR-24
+   * - DR-37
      - After a cut, with the start of frame held in the input register and
        the skid register empty, the beat after it was taken one cycle early
        into the skid register and reached ``pix_out`` after 18 cycles.
@@ -219,34 +219,34 @@ and the frame start gate against the solver held.
      - The input does not take a beat in the cycle after ``frame_go`` while
        the held start of frame still fills the input register.
      - the front unit's latency check by time
-   * - DR-25
+   * - DR-38
      - An overlap frame that ends in a frame start gate cycle, or the cycle
        after, is solved with the ``RIDGE`` and ``WEIGHT_CAP`` just loaded at
        that gate, which the documents did not say.
      - low
      - The interface states which values a solve uses in every case.
      - interface specification, where requests meet
-   * - DR-26
+   * - DR-39
      - ``pix_in_tready`` is low for two cycles after ``pix_out_tready``
        rises following a long hold, although the interface said it follows
        the output's room in every cycle.
      - low
      - The interface states the two-cycle delay.
      - ``backpressure``
-   * - DR-27
+   * - DR-40
      - An access that the core completed just before a core reset can still
        be acknowledged after the reset has begun, against the
        specification's reset rule.
      - low
      - The specification states the exception.
      - the register port's unit bench, core reset in mid-transaction
-   * - DR-28
+   * - DR-41
      - Stray beats are dropped before any configuration, against the rule
        that no pixel is accepted before configuration.
      - low
      - The rule now says that no frame starts before configuration.
      - ``core_reset``
-   * - DR-29
+   * - DR-42
      - After a core reset in the middle of an 8K frame the rest of it takes
        up to 20.1 ms to drop at half rate, more than a frame period at
        60 frames per second.
@@ -254,7 +254,7 @@ and the frame start gate against the solver held.
      - No change to the design, because it is a recovery case. The bound is
        stated in the interface and the integration notes.
      - none needed
-   * - DR-30
+   * - DR-43
      - ``pix_out_tuser`` and ``pix_out_tlast`` passed a gate after their
        register, against the rule that every output comes from a flop.
      - low
@@ -276,7 +276,7 @@ through the same kind of cases before the flow was run on it.
      - severity
      - fix
      - covered by
-   * - DR-31
+   * - DR-44
      - The gate's clock pin is early (DR-13), so ``ce`` has less than a
        cycle to reach the gate's enable. A late ``ce`` would drop the edge of
        a write or a read.
@@ -284,7 +284,7 @@ through the same kind of cases before the flow was run on it.
      - ``ce`` comes from registers of the unit's access schedule, and the
        gate's enable check is part of sign-off timing at every corner.
      - sign-off timing (gating checks), every bench run
-   * - DR-32
+   * - DR-45
      - In a cycle without an access the macro now sees no edge, so its data
        output holds the last read instead of going unknown. A unit that took
        read data later than the cycle after the read would pass in
@@ -294,7 +294,7 @@ through the same kind of cases before the flow was run on it.
        after an edge with ``ce`` low, which the shift mode gives, and every
        capture register loads only in the cycle after its read.
      - every bench run, ``fourstate``
-   * - DR-33
+   * - DR-46
      - Three selects (the gain cache queue of 3, the output FIFO store of 17,
        the solver capture of 6) have indices that can name a missing entry,
        so simulation could read x and equivalence had to treat those reads
@@ -319,7 +319,7 @@ run on it.
      - severity
      - fix
      - covered by
-   * - DR-34
+   * - DR-47
      - An enable that misses one load condition of one register below the
        gate freezes that register in the cycle it should load, which gives
        a wrong result that only some sequences show, for example a solver
@@ -329,7 +329,7 @@ run on it.
        registers below it, reset included, and registers whose condition
        would have to be named one by one stay on the free clock.
      - every bench run, the unit benches, mutants
-   * - DR-35
+   * - DR-48
      - The gate adds a cell delay to the clock of every register below it.
        Paths between a gated unit and a free one see that as skew, and a
        port register below a coarse gate would break the port skew limit.
@@ -337,7 +337,7 @@ run on it.
      - No port register is below a coarse gate; the clock tree builds each
        gate's own tree, and timing repair sees the skew after the tree.
      - sign-off timing and clocks (port skew)
-   * - DR-36
+   * - DR-49
      - The register file's enable takes the pixel input's status events,
        which are made in the same cycle, and the histogram's enable the
        solver's access, so these enables have less than a cycle at a gate
@@ -353,7 +353,8 @@ Release 1.1
 The spare cells, the ``REVISION`` register and the metal-only ECO stage of
 release 1.1 were taken through the cases below before the flow was built.
 These rows keep the numbers that the plan's review of release 1.1 gave them,
-so the rows of the earlier rounds above were numbered on from DR-24.
+as the release 1.2 rows below keep theirs, so the rows of the third round
+above are numbered on from DR-37.
 
 .. list-table::
    :header-rows: 1
@@ -423,3 +424,72 @@ so the rows of the earlier rounds above were numbered on from DR-24.
      - the spare report (distance from every placed register to its
        nearest cluster) and the floorplan check's spares verdict
 
+Release 1.2
+-----------
+
+Release 1.2 takes power and cells back on the frozen outline of 1.1 by
+changes to the clock tree, the hold repair and the sizing, and changes the
+RTL in one constant. The plan's review of it gave the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-24
+     - A shorter tree moves the mean arrival at the port registers, which a
+       chip balanced against 1.1 counts on. Some 30 ps less would cost the
+       pixel inputs and the raw bus ends 30 ps and the encoder 30 ps of hold
+       on ``pix_out``.
+     - high
+     - The release note and the integration notes give the mean arrival at
+       the port registers at SS and FF for 1.1 and 1.2, and the Liberty
+       views of 1.2 carry the new arcs.
+     - the views check on the 1.2 build (``make signoff``, run r31); the two
+       means from sign-off's clocks check (runs r29 and r31)
+   * - DR-25
+     - At 5% less power at full load, the 1.1 ratios leave 15.05 mW at one
+       pixel in four and 4.36 mW at idle. Tree buffers that run in every
+       window move the ratios more than the full load, and latency does not
+       track clock power.
+     - medium
+     - Each tree change is judged by the clock group of the idle and
+       one-in-four windows, split by part of the tree, and every gate's
+       enable slack is reported before and after.
+     - ``make clock-power`` for each trial build and release (runs r29,
+       r30, r31); ``make report-clock`` (enable slack)
+   * - DR-26
+     - With the RTL kept, 1.2 would read ``REVISION`` 0x1100 like 1.1, and
+       a metal ECO on either base 0x1101. Once the 1.2 scripts land, make
+       could no longer build the 1.1 base that a 1.1 metal fix needs.
+     - medium
+     - The base release is 0x12 in the RTL, the model, the interface table
+       and the expected reads of the config and revision cases. Each ECO
+       names its base (``eco/NAME/base``), and ``make base BASE=1.1``
+       builds 1.1 from its own commit in a worktree.
+     - the ``revision`` bench run on 1.2; the rehearsal on the 1.2 base
+       (0x1201, run r32); the build of the 1.1 base (run r32)
+   * - DR-27
+     - The plan quoted 355.5 ps over 777 port registers from the project's
+       script, and sign-off judged 326.9 ps over 931. The tree stage found
+       port registers only through repeaters.
+     - low
+     - Port registers come from timed port paths in one procedure that the
+       tree stage and the port-skew script share, and the script measures
+       against the mean over all registers, as sign-off does.
+     - the port-skew script against sign-off's clocks check on the 1.1 build
+       (run r29, within 0.1 ps) and on the 1.2 build (run r31)
+   * - DR-28
+     - The sum 109,452 - 93,279 - 8,383 left fewer cells than the hold
+       buffers, tree buffers and spares alone, so the basis of the aim of
+       4,000 fewer cells was in doubt.
+     - low
+     - The placed cells are counted by group. Sign-off's placed count leaves
+       the taps out, and the layout adds 17,110 cells to the synthesized
+       ones in 1.1.
+     - ``make cell-groups`` on the 1.1 build (run r29) and the 1.2 build
+       (run r31)

@@ -65,32 +65,43 @@ stay inside those figures.
 
 The Liberty views give the clock insertion from the ``clk`` pin to the
 block's registers at each corner, and the chip balances its tree to that
-figure. The table gives it at the port registers, from the routed netlist
-and its parasitics of run r21 (``make check-port_skew``). Skew is the spread
-between the earliest and the latest port register.
+figure. The table gives the mean arrival over all registers of each clock,
+which the port budgets count from, and the spread of the port registers
+around it. Release 1.1 is run r29 (sign-off's clocks check on the r27
+design), release 1.2 the release build of run r31 (``make check-port_skew``
+on the routed netlist and its parasitics, which agrees with sign-off's
+clocks check within 0.1 ps on release 1.1).
 
-============  ======  =========  =============  ================  =======
-clock         corner  registers  mean delay     range             skew
-============  ======  =========  =============  ================  =======
-``clk``       SS      777        367.8 ps       353.6-381.1 ps    27.5 ps
-``clk``       FF      777        193.2 ps       186.6-200.2 ps    13.6 ps
-``reg_clk``   SS      71         406.9 ps       406.4-407.6 ps    1.2 ps
-``reg_clk``   FF      71         205.7 ps       204.3-206.4 ps    2.1 ps
-============  ======  =========  =============  ================  =======
+=======  ============  ======  =========  ============  ================  ==============
+release  clock         corner  registers  mean arrival  port registers    from the mean
+=======  ============  ======  =========  ============  ================  ==============
+1.1      ``clk``       SS      931        326.9 ps      320.1-341.5 ps    14.5 ps
+1.1      ``clk``       FF      931        197.9 ps      187.5-205.2 ps    10.4 ps
+1.1      ``reg_clk``   SS      73         360.7 ps      359.5-361.1 ps    1.2 ps
+1.1      ``reg_clk``   FF      73         209.1 ps      205.7-210.5 ps    3.4 ps
+1.2      ``clk``       SS      931        318.3 ps      303.2-331.9 ps    15.1 ps
+1.2      ``clk``       FF      931        193.1 ps      185.9-202.9 ps    9.9 ps
+1.2      ``reg_clk``   SS      73         345.3 ps      344.1-345.3 ps    1.2 ps
+1.2      ``reg_clk``   FF      73         201.0 ps      198.6-201.7 ps    2.4 ps
+=======  ============  ======  =========  ============  ================  ==============
 
-The sign-off timing of run r22 reads 37.6 ps of clock skew over all
-registers of ``clk``, with the 931 port registers of ``func`` at SS within
-15.9 ps of their mean arrival of 343.4 ps, and a clock slew of 33.1 ps at
-most. The coarse clock gates (implementation plan,
+A chip that balanced its tree against release 1.1 must move its ``clk``
+arrival at the block 8.6 ps later at SS and 4.8 ps later at FF for release
+1.2, and ``reg_clk`` 15.4 ps and 8.1 ps later, or take the difference out
+of its margins: the pixel inputs and the raw bus ends lose it in setup and
+the encoder's capture of ``pix_out`` in hold. The Liberty views of each
+release carry its own arcs.
+
+The coarse clock gates (implementation plan,
 Coarse gates) put the registers of gated units behind two gates, and the
 tree balances the rest against them. The ``reg_clk`` tree is small, so its root waits behind
-delay buffers until its registers come near the core registers' mean (at
-the port registers 39 ps later at SS and 12 ps later at FF in r21), which is
+delay buffers until its registers come near the core registers' mean (27.0
+ps later at SS and 7.9 ps later at FF in release 1.2), which is
 what ``shift`` needs of the two clocks. The chip must therefore bring
 ``clk`` and ``reg_clk`` to the block's pins on one edge in ``shift``, within
 the 100 ps stated above.
-Every port budget below counts from the mean clock arrival at the block's
-port registers, not from the clock pin.
+Every port budget below counts from the mean clock arrival over the
+block's registers, not from the clock pin.
 
 Resets
 ------
@@ -136,7 +147,7 @@ Port budgets
 ------------
 
 The chip's logic outside the block gets the time below, counted from the
-mean clock arrival at the block's port registers. Every ``-min`` delay is 0,
+mean clock arrival over the block's registers. Every ``-min`` delay is 0,
 so the chip must hold each input for at least zero time after that edge.
 Inputs are modelled as driven by ``BUFx4_ASAP7_75t_L`` and outputs as loaded
 with 5 fF, except the raw outputs, which are loaded with 10 fF because their

@@ -294,6 +294,20 @@ The register file's gate takes the status events from the pixel input, the
 only enable term that comes from another unit's logic; the others come from
 the unit's own registers.
 
+The tree builder balances the branches behind the gates against the free
+ones. With its skew limit at 25 ps it meets the limit by delaying the free
+branches, which run in every window: 62 ps of a port register's 330 ps at
+SS were such delay in release 1.1 (run r29). At a limit of 54 ps the
+builder builds the tree that it would build with no limit, and the clock
+group fell by about 0.7 mW in every window, but on the release 1.2
+netlist the port registers then spread to 34.2 ps from the mean, over the
+limit of 34 ps (run r30). The limit stays at 25 ps. Hanging the gates
+earlier instead, so that the gated branches come level with the free ones,
+was tried on a tree built without waiting for the gates. The gate pins
+loaded the upper nets so much that the free registers came later by 80 ps,
+so that needs buffers of its own at the new hanging points and is not part
+of release 1.2.
+
 Registers on a port stay on the free clock (behind their register gate only),
 so that the port registers keep the tree's mean latency and the port skew
 limit: the overlap input register, the pixel input unit, the output
@@ -711,6 +725,17 @@ channel come on top. The count comes from the first hold repair after the
 tree and is recorded in runs/. If it comes out well below the budget, the
 placed count falls by up to about 10,000 with it, and the choice of
 ``LANES`` is checked again against the planned 80,000.
+
+Release 1.1 found the advance missing. The gate in front of each macro
+drives the macro's large clock pin and took about 90 ps at SS, not the 20 ps
+that the stage allowed for, so the macros were clocked some 25 ps after
+their registers, and 2,968 hold buffers stood at the macro inputs (run
+r29). From release 1.2 on, each macro's lead is set from its own paths once
+the tree stands. Its gate moves to the tree net that gives its write side
+20 ps of hold at FF, as long as its write side keeps 80 ps of setup at SS
+for the wires to come, and the gate's delay is measured on the first hang.
+The read side gains what the write side pays. The lead of each macro is in
+the tree stage's log, and run r30 gives the trials.
 
 The block is one flat level, so its timing is already flat and there is no
 hierarchy inside it to time across.

@@ -50,3 +50,6 @@ r25,rehearsal ECO rev01,sign-off,20.0,0,9.5,,0,17780,109360,make rehearsal in a 
 r26,spare flops cleared by reset,sign-off checks,24.3,0,7.9,,0,17796,109452,flow of commits d73905c and c0da77e: spare gates enabled by the core reset; hung after the tree (first build) equiv passes but clocks fails on port skew 41.3 ps; as tree sinks (kept) equiv clocks electrical pass; port skew 14.6 ps; clock slew 27.0 ps; power 38.8%/11.3%; --record of size placement routing power slack constrained exceptions: all pass
 r27,release 1.1,sign-off,24.3,0,7.9,,0,17796,109452,make signoff in a fresh clone of c0da77e: SIGNOFF PASS (29 passed; 5 N/A); DEF identical to r26; port skew 14.6 ps; clock slew 27.0 ps; IR 0.46%/0.63%; DRC 0 judged; own checks pass; --release on the same build: SIGNOFF PASS
 r28,rehearsal ECO rev01,sign-off,23.1,0,7.9,,0,17796,109452,make rehearsal in a fresh clone of 10eef06: SIGNOFF PASS baranof_ltm_rev01 (30 passed); frozen passes (0 cells added removed moved resized; 12 nets rerouted)
+r29,release 1.1 baseline,flow rebuild,18.6,0,,,0,17796,109452,flow of 2a11c3a (design of c0da77e) rebuilt; DEF equal to the 1.1 base built from c0da77e; cells by group; clock power by part; port-skew script equals sign-off's clocks check within 0.1 ps
+r30,release 1.2 trials,ECO stage,,0,,,0,,106352,twelve trial builds on the 1.1 netlist: macro lead per macro; sizing; power-priced placement; tree without insertion delay; skew limits 25 40 54 ps; flop sizing; best power 40.30 mW (t11) best cells 106351 (t4)
+r31,release 1.2,sign-off partial,15.3,0,9.6,,0,17475,106553,build of 7c9133e; record run of size placement routing power slack constrained exceptions bench; sign-off run not ended at this commit (20 checks passed); own checks pass; power 41.00 mW 39.0% 11.5%

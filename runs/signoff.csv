@@ -8,19 +8,19 @@ baranof_ltm,bench_pixels_per_kcycle,2000
 baranof_ltm,bench_quarter_from_ns,30236
 baranof_ltm,bench_quarter_to_ns,31868
 baranof_ltm,bench_raw_latency_cycles,3
-baranof_ltm,cell_area_um2,17796
+baranof_ltm,cell_area_um2,17475.5
 baranof_ltm,core_area_um2,57062.5
 baranof_ltm,die_area_um2,59269.8
 baranof_ltm,excepted_endpoints,156
 baranof_ltm,exceptions,8
-baranof_ltm,hold_slack_ns,0.007869
+baranof_ltm,hold_slack_ns,0.009598
 baranof_ltm,max_delays_ns,5.68
 baranof_ltm,period_ns,0.68
-baranof_ltm,power_mw,62.4258
-baranof_ltm,setup_slack_ns,0.024286
-baranof_ltm,synth_cells,93279
+baranof_ltm,power_mw,62.5275
+baranof_ltm,setup_slack_ns,0.015315
+baranof_ltm,synth_cells,92437
 baranof_ltm,timed_endpoints,123341
-baranof_ltm,wire_length_um,769032
+baranof_ltm,wire_length_um,776165
 baranof_ltm_rev01,bench_full_from_ns,9068
 baranof_ltm_rev01,bench_full_to_ns,10700
 baranof_ltm_rev01,bench_idle_from_ns,49277

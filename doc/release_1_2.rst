@@ -1,0 +1,138 @@
+Baranof-LTM release 1.2
+=======================
+
+Release 1.2 takes back some of the cells and power that release 1.1 spent
+on hold buffers and sizing, on the same outline, pins, constraints, clocks,
+modes and targets. The layout scripts change, and the RTL changes in one
+constant: ``REVISION`` reads 0x1200, so that software can tell a 1.2 part
+from a 1.1 part. Releases 1.1 (commit c0da77e) and 1.0 (commit 54843f3)
+stay buildable from their own commits, and a metal-only ECO now names the
+base release that it starts from.
+
+What changed from 1.1
+---------------------
+
+=====================  ======================================================
+item                   change
+=====================  ======================================================
+``REVISION``           base release 0x12 in bits 15:8, so 0x1200 (1.1:
+                       0x1100); the expected reads of the ``config`` and
+                       ``revision`` cases are generated again from the model
+macro clocks           each macro's gate hangs on the tree net that gives its
+                       write side 20 ps of hold at FF while its setup at SS
+                       keeps 80 ps, with the gate's own delay measured
+                       (plan, Macro clocking and hold)
+port registers         the tree stage and the port-skew script take the
+                       931 port registers that sign-off counts, and the
+                       script measures them against the mean over all
+                       registers, as sign-off does
+sizing                 after the repairs on the global routes, cells with
+                       slack are sized down, and flops whose paths keep
+                       10 ps go back to ``SDFHx1`` LVT
+setup repair           keeps 10 ps in hand at SS on the global routes and
+                       after routing (1.1: none)
+ECO bases              ``eco/NAME/base`` names the base release; ``make base
+                       BASE=1.1`` builds 1.1 from c0da77e in a worktree; the
+                       rehearsal ``eco/rev01`` moves to the 1.2 base (0x1200
+                       to 0x1201)
+sign-off settings      the entries that the release and the ECO share stand
+                       in ``signoff/baranof_ltm.common.toml``
+reports                ``make cell-groups``, ``make clock-power`` and ``make
+                       report-clock``
+=====================  ======================================================
+
+Effect on the figures
+---------------------
+
+The 1.1 figures are those of run r29 (the r27 design) and sign-off run r27,
+the 1.2 figures those of the release build of run r31 (commit 7c9133e).
+Cells are sign-off's placed count, taps and macros left out, split by
+``make cell-groups``.
+
+================================  ==============  ==============
+placed cells by group             1.1             1.2
+================================  ==============  ==============
+synthesized (kept names)          92,342          91,290
+hold buffers                      7,241           4,541
+ - at scan inputs                 1,218           1,311
+ - at data inputs                 2,743           2,898
+ - at macro inputs                2,968           206
+ - at other pins                  333             142
+repair buffers and inverters      5,304           6,029
+clock tree buffers                1,730           1,857
+port buffers                      885             885
+spare cells                       1,638           1,638
+tie cells                         311             312
+scan lockup latch                 1               1
+placed cells                      109,452         106,553
+================================  ==============  ==============
+
+============  =======  ==========  =============  =====  ==============
+window        release  sequential  combinational  clock  standard cells
+============  =======  ==========  =============  =====  ==============
+full load     1.1      19.50       10.10          11.20  40.80 mW
+full load     1.2      19.10       10.40          11.50  41.00 mW
+one in four   1.1      6.15        3.77           5.92   15.84 (38.8%)
+one in four   1.2      6.03        3.87           6.07   15.97 (39.0%)
+idle          1.1      1.17        0.14           3.28   4.59 (11.3%)
+idle          1.2      1.14        0.18           3.39   4.71 (11.5%)
+============  =======  ==========  =============  =====  ==============
+
+==========================================  ==============  ==============
+figure                                      1.1             1.2
+==========================================  ==============  ==============
+setup slack, SS, ``func``                   +24.3 ps        +15.3 ps
+hold slack, FF                              +7.9 ps         +9.6 ps
+port registers from the mean, SS            14.5 ps         15.1 ps
+clock slew, TT                              27.0 ps         not yet read
+static drop, VDD / VSS                      0.46% / 0.63%   check passes
+mean arrival, all registers of clk, SS      326.9 ps        318.3 ps
+mean arrival, all registers of clk, FF      197.9 ps        193.1 ps
+port registers' own mean arrival, SS        332.2 ps        320.4 ps
+ - route from the root                      18.8 ps         4.5 ps
+ - tree levels                              225.8 ps        251.5 ps
+ - balancing delay                          62.2 ps         41.6 ps
+ - clock gates                              23.1 ps         22.7 ps
+worst clock gate enable slack, SS           45.7 ps         58.2 ps
+SLVT share                                  4.7%            7.3%
+flops behind clock gates                    97.5%           97.5%
+==========================================  ==============  ==============
+
+The mean arrivals over all registers are sign-off's (run r29) and the
+project's port-skew script's (run r31), which agree within 0.1 ps. The split
+of the port registers' own mean comes from ``make report-clock`` on the
+flow's extraction, which reads 330.0 ps for 1.1 and 320.3 ps for 1.2, a
+few picoseconds off sign-off's parasitics. The integration notes give the
+full table of arrivals for both releases.
+
+The macro inputs lost almost all of their hold buffers. The gate in front
+of each macro takes about 90 ps at SS, so the 40 ps lead that 1.1 aimed at
+had left the macros clocked after their registers; each macro's gate now
+hangs where its own write side needs it. The repair cells grew by 725,
+most of them from setup repair keeping 10 ps in hand on the global routes
+and after routing (trial t7 of run r30, without it, had 5,410), which also
+raised the SLVT share. The tree itself changed little: its skew limit stays at 25 ps,
+because at 54 ps the port registers spread past the 34 ps limit.
+
+How it was built and checked
+----------------------------
+
+Run r31 is the release build of commit 7c9133e in the working checkout,
+with no local change to any input of the flow, and its sign-off run at
+three jobs. The first ``make signoff`` was ended by the machine's memory
+limit while three other runs went beside it, and the sign-off command was
+started again alone; the project's own checks (``checks``, ``check-final``,
+``scan-sim``, ``fourstate``, ``fourstate-netlist``) ran beside it and all
+passed. ``runs/signoff.csv`` was recorded from this build by a run with
+``--record`` of size, placement, routing, power, slack, constrained,
+exceptions and bench. When this note was written the sign-off run had
+passed 20 checks and was still running DRC, mutants, gate-level runs,
+clocks and the rest, so release 1.2 is not yet signed off.
+
+What stays open
+---------------
+
+The power and cell aims were missed (README; run r30 gives the attempts).
+The rehearsal's sign-off on the 1.2 base was not run to its end. The ECO
+stage lets the router move a wire of a neighbouring net (run r32).
+``signoff run --release`` was not run on 1.2.

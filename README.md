@@ -13,87 +13,93 @@ macros.
 
 ## Targets and results
 
-**Release 1.1** is the design of commit c0da77e: release 1.0 with a
-`REVISION` register that a change of metal alone can move, 1,638 spare
-cells in the base layers, and a scripted metal-only ECO stage
-(`make eco-metal`), on the same outline, clocks, modes and targets.
-`doc/release_1_1.rst` is its release note. **Release 1.1 is signed off:**
-`make signoff` in a fresh clone of that commit (run r27,
-`runs/r27_release.rst`) ended in `SIGNOFF PASS baranof_ltm: 29 passed`,
-with every project check passing, and `signoff run --release` on the same
-build passed as well. The figures below come from that run and
-from run r26 (`runs/r26_spare_reset.rst`), the same layout, whose filled
-DEF r27 rebuilt identical byte for byte.
+**Release 1.2** is the design of commit 7c9133e. It keeps the outline,
+pins, constraints, clocks, modes and targets of release 1.1 and changes the
+layout scripts and one RTL constant: `REVISION` reads 0x1200. Each macro's
+clock lead is set from its own paths, the tree stage balances the port
+registers that sign-off counts, cells and flops with slack are sized down
+after the repairs, and setup repair keeps 10 ps in hand.
+`doc/release_1_2.rst` is its release note and `runs/r31_release_1_2.rst`
+its run record. The sign-off run of run r31 (`signoff run`, three jobs, in the working checkout of 7c9133e) had not ended when this was written; every check that had ended had passed (lock, size, structure, design, grid, placement, crossings, LVS, equiv, macros, bench, rtl, coverage, electrical, parasitics, slack, corners, power, IR, routing), and the project's own checks passed. **Release 1.2 is not yet signed off.**
 
-**Release 1.0** stays buildable from commit 54843f3 (RTL of 9c8a88a,
-constraints of 9ba5a15, grid and GDS merge of 842d877) and was signed off in
-run r22 (`runs/r22_release.rst`, `SIGNOFF PASS`); `doc/release.rst` is its
-release note.
+**Release 1.1** stays buildable from commit c0da77e (`make base BASE=1.1`)
+and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
+`doc/release_1_1.rst` is its release note. **Release 1.0** stays buildable
+from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
+`SIGNOFF PASS`); `doc/release.rst` is its release note.
 
-| target | limit | result | status |
+| target | limit | result (release 1.2, run r31) | status |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +24.3 ps worst slack (func), +1.96 ns (shift) | met |
-| hold at FF and SS, 8 ps uncertainty | 0 ps | +7.9 ps worst slack (FF) | met |
+| core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +15.3 ps worst slack (func), +1.85 ns (shift) | met |
+| hold at FF and SS, 8 ps uncertainty | 0 ps | +9.6 ps worst slack (FF) | met |
 | register-port clock | 5.0 ns | met in both modes | met |
-| port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off timing and constraint checks pass | met |
-| clock skew at port registers | 5% of the period (34 ps) | 14.6 ps from the mean at SS (931 port registers) | met |
-| clock slew | 60 ps | 27.0 ps | met |
-| modes | func, shift with 16 chains | both timed; 16 chains of 1468 or 1469 flops, 196 spare flops among them | met |
+| port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off slack passes; constraint checks not yet ended | open |
+| clock skew at port registers | 5% of the period (34 ps) | 15.1 ps from the mean at SS (931 port registers, project's script); sign-off's clocks check not yet ended | open |
+| clock slew | 60 ps | sign-off's clocks check not yet ended (27.0 ps in 1.1) | open |
+| modes | func, shift with 16 chains | both timed; 16 chains, 196 spare flops among them | met |
 | outline | 2:1, long side west to east, 63% starting utilization | die 341.928 x 173.340 um, core 337.6 x 169.0 um, frozen | met |
 | pins by edge, raw bus in bit order west to east | plan | floorplan check passes; LEF, DEF and GDS pins agree | met |
 | routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7; supply straps on M8 and M9 | met |
-| DRC | no class of error beyond a stock block's | no judged marker in 126 sampled windows (r27) | met |
-| LVS, equivalence | clean | LVS passes (SRAMs as their LEF pins); equivalence proves all 23,393 registers, the spare flops among them | met |
-| static IR drop per rail at TT | 3% | VDD 0.46%, VSS 0.63% through the 24 um pad array | met |
-| SLVT share | at most 28% of cells | 4.7% | met |
+| DRC | no class of error beyond a stock block's | sign-off's DRC check not yet ended | open |
+| LVS, equivalence | clean | LVS passes; equivalence proves the routed netlist equal to the RTL | met |
+| static IR drop per rail at TT | 3% | sign-off's IR check passes | met |
+| SLVT share | at most 28% of cells | 7.3% | met |
 | flops behind clock gates | at least 90% | 97.5% | met |
-| idle power, clocks running | at most 15% of full load | 11.3% | met |
-| one valid pixel in four per lane | at most 40% of full load | 38.8% | met |
+| idle power, clocks running | at most 15% of full load | 11.5% | met |
+| one valid pixel in four per lane | at most 40% of full load | 39.0% | met |
 | pixel latency without backpressure | at most 20 cycles, fixed | 17 cycles for every beat | met |
 | raw pass-through latency | exactly 3 cycles | 3 | met |
 | throughput, two lanes | 2000 pixels per 1000 cycles | 2000 | met |
-| gate-level runs, mutants | all runs pass; 85% / 70% caught | 24 of 24; 26 of 30 and 20 of 20 | met |
-| spare cells | about 1.5%, every register within about 25 um of a cluster | 1,638 cells (1.5% of 109,452), every register within 16.5 um | met |
-| metal revision | `REVISION` from tie cell pairs, movable in metal | 0x1100; all 32 tie cells in the final database | met |
-| size | about 80,000 placed instances, 18 macros | 93,279 synthesized and 109,452 placed cells, 18 macros | over the plan |
+| gate-level runs, mutants | all runs pass; 85% / 70% caught | gate-level runs not yet ended; 26 of 30 and 20 of 20 | open |
+| spare cells | about 1.5%, every register within about 25 um of a cluster | 1,638 cells (1.5% of 106,553) | met |
+| metal revision | `REVISION` from tie cell pairs, movable in metal | 0x1200; revision bench run passes | met |
+| size | about 80,000 placed instances, 18 macros | 92,437 synthesized and 106,553 placed cells, 18 macros | over the plan |
 
-Power at TT from the testbench's workload (the project's power check on the
-routed netlist of run r27 with its parasitics), in mW; the macros' figure
-rests on their typical-only Liberty views and is an estimate:
+Release 1.2 aimed to take back power and cells on the frozen outline. The
+power figures come from the project's power check (gate-level workload run,
+TT) on the routed netlist with its parasitics: release 1.1 from run r29,
+release 1.2 from the release build of run r31.
 
-| window | sequential | combinational | clock | standard cells | macros | total |
+| figure | release 1.1 | aim of 1.2 | release 1.2 | status |
+|---|---|---|---|---|
+| standard-cell power, full load | 40.80 mW | at most 38.76 mW | 41.00 mW | missed |
+| placed cells | 109,452 | at most 105,452 | 106,553 | missed |
+| one pixel in four, of full load | 38.8% | at most 38.8% | 39.0% | missed |
+| idle, of full load | 11.3% | at most 11.3% | 11.5% | missed |
+| setup at SS, hold at FF | +24.3 ps, +7.9 ps | at least +10, +5 ps | +15.3 ps, +9.6 ps | met |
+
+| window | release | sequential | combinational | clock | standard cells | macros |
 |---|---|---|---|---|---|---|
-| full load | 19.50 | 10.10 | 11.20 | 40.80 | 31.40 | 72.2 |
-| one pixel in four | 6.15 | 3.77 | 5.92 | 15.84 | 10.10 | 26.0 |
-| idle, clocks running | 1.17 | 0.14 | 3.28 | 4.59 | 2.32 | 6.9 |
+| full load | 1.1 | 19.50 | 10.10 | 11.20 | 40.80 | 31.40 |
+| full load | 1.2 | 19.10 | 10.40 | 11.50 | 41.00 | 31.40 |
+| one pixel in four | 1.1 | 6.15 | 3.77 | 5.92 | 15.84 | 10.10 |
+| one pixel in four | 1.2 | 6.03 | 3.87 | 6.07 | 15.97 | 10.10 |
+| idle | 1.1 | 1.17 | 0.14 | 3.28 | 4.59 | 2.32 |
+| idle | 1.2 | 1.14 | 0.18 | 3.39 | 4.71 | 2.32 |
 
-Release 1.1 changed the figures little. The spares and the repair and
-clock tree around them add 2.2% to the placed cells and half a point of
-utilization. Each cluster's two spare flops hang behind its spare clock
-gate, whose enable is the core reset: they load 0 in every reset and then
-hold it with their clock stopped, so the sign-off equivalence check proves
-them constant, and the spare gates are sinks of the core tree. Two earlier
-ways failed: behind a spare gate held off by a constant the flops read as
-unclocked (run r23), and on the clock branch of their nearest register the
-equivalence check left 142 of them undecided (run r24). Hold repair keeps
-20 ps of setup slack, which recovered the setup margin that release 1.0 had
-lost to a hold buffer on the `pix_out_tready` path.
+The cells fell by 2,899, most of them hold buffers at the macro inputs
+(2,968 to 206), short of the 4,000 aimed at. Power did not fall: the
+sequential group is the flops' own clock pins and barely moves with the
+layout, and setup repair with 10 ps in hand added 725 repair cells. The
+trials of run r30 (macro lead, sizing for power, power-priced placement, a
+tree without waiting for the gates, a wider skew limit, flop sizing) found at
+best 40.30 mW with ratios of 37.5% and 9.8%, with a tree skew limit of 54 ps,
+but on the release netlist that limit put the port registers 34.2 ps from
+the mean, over the 34 ps limit (run r31), so the limit stays at 25 ps.
 
-The rehearsal ECO `eco/rev01` (metal revision 0x01 and a `RIDGE` reset of
-0x0180 from four spare gates) is built and signed off by `make rehearsal`,
-outside `make signoff`, and is not released. In a fresh clone of commit
-10eef06 (run r28, `runs/r28_rehearsal.rst`) it ended in
-`SIGNOFF PASS baranof_ltm_rev01: 30 passed`: its frozen check passed with
-no cell added, removed, moved or resized and 12 nets rerouted, and its
-setup slack at SS is +23.1 ps.
+The rehearsal ECO `eco/rev01` moves to the 1.2 base (0x1200 to 0x1201).
+Its ECO stage ran on the 1.2 release build (4 spares, 12 nets, 0 router
+violations, run r32); its sign-off run was stopped to leave memory for the
+release's own sign-off and has not been run to its end on 1.2.
 
 What stays weak: the DRC deck samples 126 of 630 windows a draw; the
 SRAM-pin spacing is decided only by the chip's DRC with the real SRAM
 layout; four mutants survive, each listed with its reason in
 `tb/README.rst`; the sign-off command's bench takes twelve runs, so the
-`revision` run is only in `make bench`; the ECO stage's handling of a pin
-without access (DRT-1231) has not met that fault yet; timing, power and
-drop that touch an SRAM rest on its typical-only views.
+`revision` run is only in `make bench`; the ECO stage lets the router move
+wires of a neighbouring net that it did not edit (run r32) and has not met a
+pin without access (DRT-1231); timing, power and drop that touch an SRAM rest
+on their typical-only views.
 
 ## Building and testing
 
