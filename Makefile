@@ -44,7 +44,7 @@ ci-function:
 # project's own checks, each run even when an earlier one fails
 signoff: finish views picture
 	status=0; \
-	signoff run $(CONFIG) -j 4 --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(CONFIG) --release -j 4 --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory -k checks check-final scan-sim fourstate fourstate-netlist || status=1; \
 	exit $$status
 
