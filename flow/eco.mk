@@ -108,8 +108,9 @@ eco-synth: $(EB)/1_synth/synth.v
 # The metal edits on the base's filled database. The base build is taken as
 # it is and never rebuilt from here, so its database is summed, not made a
 # prerequisite. release.def, the base's filled DEF, is the start of the
-# ECO's frozen check.
-ECO_INPUTS = flow/eco_metal.tcl $(LAYOUT_COMMON) $(ECO)/edits.tcl $(ECO)/base
+# ECO's frozen check. After the stage, eco_wires.py holds every net that the
+# stage does not name as edited to the base's wires.
+ECO_INPUTS = flow/eco_metal.tcl flow/eco_wires.py $(LAYOUT_COMMON) $(ECO)/edits.tcl $(ECO)/base
 $(EB)/eco_metal.sum: FORCE | eco-check
 	@mkdir -p $(EB)
 	@test -f $(ECO_BASE_BUILD)/7_1_fill.odb -a -f $(ECO_BASE_BUILD)/7_1_fill.def || \
@@ -122,6 +123,8 @@ $(EB)/7_1_fill.odb: $(EB)/eco_metal.sum
 	cp $(ECO_BASE_BUILD)/7_1_fill.def $(EB)/release.def
 	$(call run_pnr,flow/eco_metal.tcl,$(EB)/logs/eco_metal.log,FLOW_BUILD=$(ECO_BASE_BUILD) ECO_DIR=$(ECO) ECO_BUILD=$(EB))
 	@grep '^eco:' $(EB)/logs/eco_metal.log
+	python3 flow/eco_wires.py $(EB)/release.def $(EB)/7_1_fill.def $(EB)/reports/eco.txt $(EB)/reports/eco_wires.txt || \
+	  { rm -f $(EB)/7_1_fill.odb; exit 1; }
 
 # GDS, merged as the release's
 $(EB)/7_2_final.gds: $(EB)/7_1_fill.odb flow/gds.py

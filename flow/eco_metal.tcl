@@ -359,6 +359,19 @@ proc reroute {nets reason} {
   }
 }
 
+# Every net that the ECO did not edit keeps its wires: its wire type is FIXED
+# while the router runs, so the router routes around it and moves none of it.
+# A net that a later round routes again (below) is named in the report, and
+# make's eco-wires check compares every other net with the base's DEF.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} { continue }
+  if {$net in $changed_nets} { continue }
+  lappend held_nets $net [$net getWireType]
+  $net setWireType FIXED
+}
+puts "eco: [expr {[llength $held_nets] / 2}] nets that the ECO did not edit are held as FIXED"
+
 set rounds 4
 set clean 0
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -387,6 +400,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   reroute $nets "router marker"
 }
 if {!$clean} { error "eco: router violations left after $rounds rounds, see $build/reports/eco_drc.rpt" }
+foreach {net type} $held_nets { $net setWireType $type }
 check_antennas -report_file $build/reports/eco_antenna.rpt
 
 # No cell added, moved, resized or removed
@@ -444,6 +458,7 @@ puts $report "\nnets changed, wires destroyed and routed again: [llength $change
 foreach net $changed_nets { puts $report "  [$net getName]" }
 puts $report "\nnets routed again after a route: [dict size $rerouted]"
 dict for {name reason} $rerouted { puts $report "  $name ($reason)" }
+puts $report "\nnets held as FIXED during the route: [expr {[llength $held_nets] / 2}]"
 puts $report "\nroute rounds: $round, router violations left: 0"
 puts $report "cells: [dict size $cells_after], none added, moved, resized or removed"
 puts $report "\nworst slack (ps)       before    after"
