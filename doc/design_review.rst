@@ -449,8 +449,8 @@ RTL in one constant. The plan's review of it gave the rows below.
      - The release note and the integration notes give the mean arrival at
        the port registers at SS and FF for 1.1 and 1.2, and the Liberty
        views of 1.2 carry the new arcs.
-     - the views check on the 1.2 build (``make signoff``, run r31); the two
-       means from sign-off's clocks check (runs r29 and r31)
+     - the views check on the 1.2 build (``make signoff``, runs r31 and
+       r33); the two means from sign-off's clocks check (runs r29 and r33)
    * - DR-25
      - At 5% less power at full load, the 1.1 ratios leave 15.05 mW at one
        pixel in four and 4.36 mW at idle. Tree buffers that run in every
@@ -472,7 +472,9 @@ RTL in one constant. The plan's review of it gave the rows below.
        names its base (``eco/NAME/base``), and ``make base BASE=1.1``
        builds 1.1 from its own commit in a worktree.
      - the ``revision`` bench run on 1.2; the rehearsal on the 1.2 base
-       (0x1201, run r32); the build of the 1.1 base (run r32)
+       (0x1201, runs r32 and r33) with ``flow/eco_wires.py`` holding every
+       unedited net to the base's wires (run r33); the build of the 1.1
+       base (runs r32 and r33, same DEF)
    * - DR-27
      - The plan quoted 355.5 ps over 777 port registers from the project's
        script, and sign-off judged 326.9 ps over 931. The tree stage found
@@ -482,7 +484,8 @@ RTL in one constant. The plan's review of it gave the rows below.
        tree stage and the port-skew script share, and the script measures
        against the mean over all registers, as sign-off does.
      - the port-skew script against sign-off's clocks check on the 1.1 build
-       (run r29, within 0.1 ps) and on the 1.2 build (run r31)
+       (run r29, within 0.1 ps) and on the 1.2 build (run r33: within 0.1 ps
+       on sign-off's parasitics, 1.5 ps low on the flow's own extraction)
    * - DR-28
      - The sum 109,452 - 93,279 - 8,383 left fewer cells than the hold
        buffers, tree buffers and spares alone, so the basis of the aim of

@@ -68,9 +68,9 @@ block's registers at each corner, and the chip balances its tree to that
 figure. The table gives the mean arrival over all registers of each clock,
 which the port budgets count from, and the spread of the port registers
 around it. Release 1.1 is run r29 (sign-off's clocks check on the r27
-design), release 1.2 the release build of run r31 (``make check-port_skew``
-on the routed netlist and its parasitics, which agrees with sign-off's
-clocks check within 0.1 ps on release 1.1).
+design), release 1.2 run r33 (sign-off's clocks check on the release build
+of commit 7c9133e; the port registers' range from ``make check-port_skew``
+on sign-off's parasitics, which gives the same means within 0.1 ps).
 
 =======  ============  ======  =========  ============  ================  ==============
 release  clock         corner  registers  mean arrival  port registers    from the mean
@@ -79,15 +79,15 @@ release  clock         corner  registers  mean arrival  port registers    from t
 1.1      ``clk``       FF      931        197.9 ps      187.5-205.2 ps    10.4 ps
 1.1      ``reg_clk``   SS      73         360.7 ps      359.5-361.1 ps    1.2 ps
 1.1      ``reg_clk``   FF      73         209.1 ps      205.7-210.5 ps    3.4 ps
-1.2      ``clk``       SS      931        318.3 ps      303.2-331.9 ps    15.1 ps
-1.2      ``clk``       FF      931        193.1 ps      185.9-202.9 ps    9.9 ps
-1.2      ``reg_clk``   SS      73         345.3 ps      344.1-345.3 ps    1.2 ps
-1.2      ``reg_clk``   FF      73         201.0 ps      198.6-201.7 ps    2.4 ps
+1.2      ``clk``       SS      931        319.8 ps      303.1-334.9 ps    16.7 ps
+1.2      ``clk``       FF      931        194.5 ps      186.1-204.6 ps    10.2 ps
+1.2      ``reg_clk``   SS      73         344.1 ps      343.0-344.0 ps    1.1 ps
+1.2      ``reg_clk``   FF      73         200.5 ps      198.1-201.2 ps    2.4 ps
 =======  ============  ======  =========  ============  ================  ==============
 
 A chip that balanced its tree against release 1.1 must move its ``clk``
-arrival at the block 8.6 ps later at SS and 4.8 ps later at FF for release
-1.2, and ``reg_clk`` 15.4 ps and 8.1 ps later, or take the difference out
+arrival at the block 7.1 ps later at SS and 3.4 ps later at FF for release
+1.2, and ``reg_clk`` 16.6 ps and 8.6 ps later, or take the difference out
 of its margins: the pixel inputs and the raw bus ends lose it in setup and
 the encoder's capture of ``pix_out`` in hold. The Liberty views of each
 release carry its own arcs.
@@ -95,8 +95,8 @@ release carry its own arcs.
 The coarse clock gates (implementation plan,
 Coarse gates) put the registers of gated units behind two gates, and the
 tree balances the rest against them. The ``reg_clk`` tree is small, so its root waits behind
-delay buffers until its registers come near the core registers' mean (27.0
-ps later at SS and 7.9 ps later at FF in release 1.2), which is
+delay buffers until its registers come near the core registers' mean (24.3
+ps later at SS and 6.0 ps later at FF in release 1.2, sign-off's clocks check), which is
 what ``shift`` needs of the two clocks. The chip must therefore bring
 ``clk`` and ``reg_clk`` to the block's pins on one edge in ``shift``, within
 the 100 ps stated above.
@@ -248,6 +248,8 @@ VDD    0.40% (2.8 mV)        clock tree buffer        r20
 VSS    0.71% (5.0 mV)        clock tree buffer        r20
 VDD    0.42% (2.9 mV)        grid bank 0 SRAM         r21
 VSS    0.63% (4.4 mV)        histogram SRAM 2         r21
+VDD    0.66% (4.6 mV)        clock tree buffer, west  r33
+VSS    0.63% (4.4 mV)        histogram SRAM 2         r33
 =====  ====================  =======================  ======
 
 These figures take the macros at their own Liberty power with 1.6 mW added
@@ -257,7 +259,7 @@ r16 is the design before the macro clock gates, in which about 98 of the
 are clocked only when accessed, run r20 the design with the coarse clock
 gates, whose worst points were clock tree buffers in the east half of the
 core, and run r21 the released design, whose grid stacks have five cuts at a
-0.1 um pitch (implementation plan, Power grid); its worst points are SRAMs. The budget of 2.2% a rail stands, so that a
+0.1 um pitch (implementation plan, Power grid); its worst points are SRAMs. Run r33 is release 1.2, whose worst VDD point is a clock tree leaf buffer at the west edge. The budget of 2.2% a rail stands, so that a
 later change to the macros' activity does not eat into the chip's share.
 
 Power figures
@@ -265,23 +267,30 @@ Power figures
 
 Power at TT from the testbench's workload, over the windows that the bench
 marks (full load, one valid pixel in four per lane, and idle with the
-clocks running), from the routed netlist of run r21 with its parasitics and
-the activity of a gate-level run of each window (``make
-check-power_ratios`` on the r21 build, RTL of commit 9c8a88a). The macro column is the SRAM models' own
-Liberty power, without the specification's analysis figures, and rests on
-their typical-only views, so it is an estimate.
+clocks running), from the routed netlist with its parasitics and the
+activity of a gate-level run of each window (``make check-power_ratios``):
+release 1.1 from run r29 (the r27 design), release 1.2 from the release
+build of commit 7c9133e (run r31, the same layout as run r33). The macro
+column is the SRAM models' own Liberty power, without the specification's
+analysis figures, and rests on their typical-only views, so it is an
+estimate.
 
-=========  ==========  =============  =====  ===========  ======  =====
-window     sequential  combinational  clock  cells total  macros  total
-=========  ==========  =============  =====  ===========  ======  =====
-full       19.30       10.10          11.20  40.60        31.40   72.0
-quarter    6.10        3.74           5.72   15.56        10.10   25.7
-idle       1.16        0.14           2.86   4.16         2.32    6.5
-=========  ==========  =============  =====  ===========  ======  =====
+=========  =======  ==========  =============  =====  ===========  ======  =====
+window     release  sequential  combinational  clock  cells total  macros  total
+=========  =======  ==========  =============  =====  ===========  ======  =====
+full       1.1      19.50       10.10          11.20  40.80        31.40   72.2
+full       1.2      19.10       10.40          11.50  41.00        31.40   72.4
+quarter    1.1      6.15        3.77           5.92   15.84        10.10   25.9
+quarter    1.2      6.03        3.87           6.07   15.97        10.10   26.1
+idle       1.1      1.17        0.14           3.28   4.59         2.32    6.9
+idle       1.2      1.14        0.18           3.39   4.71         2.32    7.0
+=========  =======  ==========  =============  =====  ===========  ======  =====
 
-Power is in mW. The standard cells draw 38.3% of full load at one pixel in
-four and 10.2% at idle, against the specification's 40% and 15%. Before the
-coarse clock gates (run r18) they drew 40.7% and 16.1%, most of the idle
+Power is in mW. In release 1.2 the standard cells draw 39.0% of full load
+at one pixel in four and 11.5% at idle (1.1: 38.8% and 11.3%), against the
+specification's 40% and 15%. Release 1.2 aimed at 5% less power at full load
+and missed it (its release note gives the attempts). Before the coarse
+clock gates (run r18) the cells drew 40.7% and 16.1%, most of the idle
 power being the clock tree that feeds the register clock gates.
 
 Frame timing

@@ -35,6 +35,10 @@ ECO bases              ``eco/NAME/base`` names the base release; ``make base
                        BASE=1.1`` builds 1.1 from c0da77e in a worktree; the
                        rehearsal ``eco/rev01`` moves to the 1.2 base (0x1200
                        to 0x1201)
+ECO stage              every net that an ECO does not edit keeps the FIXED
+                       wire type while the router runs, and ``make
+                       eco-metal`` compares every net of the ECO's DEF with
+                       the base's (run r33)
 sign-off settings      the entries that the release and the ECO share stand
                        in ``signoff/baranof_ltm.common.toml``
 reports                ``make cell-groups``, ``make clock-power`` and ``make
@@ -83,11 +87,11 @@ figure                                      1.1             1.2
 ==========================================  ==============  ==============
 setup slack, SS, ``func``                   +24.3 ps        +15.3 ps
 hold slack, FF                              +7.9 ps         +9.6 ps
-port registers from the mean, SS            14.5 ps         15.1 ps
-clock slew, TT                              27.0 ps         not yet read
-static drop, VDD / VSS                      0.46% / 0.63%   check passes
-mean arrival, all registers of clk, SS      326.9 ps        318.3 ps
-mean arrival, all registers of clk, FF      197.9 ps        193.1 ps
+port registers from the mean, SS            14.6 ps         16.7 ps
+clock slew, TT                              27.0 ps         26.7 ps
+static drop, VDD / VSS                      0.46% / 0.63%   0.66% / 0.63%
+mean arrival, all registers of clk, SS      326.9 ps        319.8 ps
+mean arrival, all registers of clk, FF      197.9 ps        194.5 ps
 port registers' own mean arrival, SS        332.2 ps        320.4 ps
  - route from the root                      18.8 ps         4.5 ps
  - tree levels                              225.8 ps        251.5 ps
@@ -98,8 +102,11 @@ SLVT share                                  4.7%            7.3%
 flops behind clock gates                    97.5%           97.5%
 ==========================================  ==============  ==============
 
-The mean arrivals over all registers are sign-off's (run r29) and the
-project's port-skew script's (run r31), which agree within 0.1 ps. The split
+Port skew, slew, drop and the mean arrivals over all registers are
+sign-off's: run r27 and r29 for 1.1, run r33 for 1.2. The project's
+port-skew script gives the same means within 0.1 ps on sign-off's
+parasitics; on the flow's own extraction it read 318.3 ps and 193.1 ps for
+1.2 (run r33 explains the offset). The split
 of the port registers' own mean comes from ``make report-clock`` on the
 flow's extraction, which reads 330.0 ps for 1.1 and 320.3 ps for 1.2, a
 few picoseconds off sign-off's parasitics. The integration notes give the
@@ -117,22 +124,23 @@ because at 54 ps the port registers spread past the 34 ps limit.
 How it was built and checked
 ----------------------------
 
-Run r31 is the release build of commit 7c9133e in the working checkout,
-with no local change to any input of the flow, and its sign-off run at
-three jobs. The first ``make signoff`` was ended by the machine's memory
-limit while three other runs went beside it, and the sign-off command was
-started again alone; the project's own checks (``checks``, ``check-final``,
-``scan-sim``, ``fourstate``, ``fourstate-netlist``) ran beside it and all
-passed. ``runs/signoff.csv`` was recorded from this build by a run with
-``--record`` of size, placement, routing, power, slack, constrained,
-exceptions and bench. When this note was written the sign-off run had
-passed 20 checks and was still running DRC, mutants, gate-level runs,
-clocks and the rest, so release 1.2 is not yet signed off.
+Run r31 is the release build of commit 7c9133e in the working checkout at
+fourteen threads; its sign-off run there (three jobs) ended in ``SIGNOFF
+PASS`` after its record was written. Run r33 is the release sign-off:
+``make signoff`` in a fresh clone of commit aa00f68 (the design of
+7c9133e), with the locked limits beside it. Its flow, at eight threads,
+wrote the same filled DEF as run r31, byte for byte, and the sign-off
+command, run with ``--release``, ended in ``SIGNOFF PASS baranof_ltm: 29
+passed`` (not applicable: frozen, antenna, rebuilt, levels, faults). The
+project's own checks in the same run (``checks``, ``check-final``,
+``scan-sim``, ``fourstate``, ``fourstate-netlist``) all passed, the views
+check among them, on Liberty, LEF, GDS, netlist, SPEF and SDC views built
+again from this layout. ``runs/signoff.csv`` holds the figures recorded
+from this build (run r31), which the record check of run r33 matched.
 
 What stays open
 ---------------
 
-The power and cell aims were missed (README; run r30 gives the attempts).
-The rehearsal's sign-off on the 1.2 base was not run to its end. The ECO
-stage lets the router move a wire of a neighbouring net (run r32).
-``signoff run --release`` was not run on 1.2.
+The power and cell aims were missed; each stands in ``signoff/pending``
+with its best figure, and run r30 gives the attempts. The rehearsal's sign-off on
+the 1.2 base was running when this was written (run r33).

@@ -19,8 +19,14 @@ layout scripts and one RTL constant: `REVISION` reads 0x1200. Each macro's
 clock lead is set from its own paths, the tree stage balances the port
 registers that sign-off counts, cells and flops with slack are sized down
 after the repairs, and setup repair keeps 10 ps in hand.
-`doc/release_1_2.rst` is its release note and `runs/r31_release_1_2.rst`
-its run record. The sign-off run of run r31 (`signoff run`, three jobs, in the working checkout of 7c9133e) had not ended when this was written; every check that had ended had passed (lock, size, structure, design, grid, placement, crossings, LVS, equiv, macros, bench, rtl, coverage, electrical, parasitics, slack, corners, power, IR, routing), and the project's own checks passed. **Release 1.2 is not yet signed off.**
+`doc/release_1_2.rst` is its release note, `runs/r31_release_1_2.rst`
+the record of its build and `runs/r33_release_1_2_signoff.rst` that of its
+sign-off. `make signoff` in a fresh clone of commit aa00f68 (the design of
+7c9133e), with the locked limits beside it, rebuilt the same filled DEF as
+run r31 and ended in `SIGNOFF PASS baranof_ltm: 29 passed` with
+`--release`, and every own check passed (run r33). **Release 1.2 is signed
+off.** Its aims of less power and fewer cells were missed (below and in
+`signoff/pending`).
 
 **Release 1.1** stays buildable from commit c0da77e (`make base BASE=1.1`)
 and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
@@ -28,21 +34,21 @@ and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
 from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
 `SIGNOFF PASS`); `doc/release.rst` is its release note.
 
-| target | limit | result (release 1.2, run r31) | status |
+| target | limit | result (release 1.2, runs r31 and r33) | status |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +15.3 ps worst slack (func), +1.85 ns (shift) | met |
 | hold at FF and SS, 8 ps uncertainty | 0 ps | +9.6 ps worst slack (FF) | met |
 | register-port clock | 5.0 ns | met in both modes | met |
-| port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off slack passes; constraint checks not yet ended | open |
-| clock skew at port registers | 5% of the period (34 ps) | 15.1 ps from the mean at SS (931 port registers, project's script); sign-off's clocks check not yet ended | open |
-| clock slew | 60 ps | sign-off's clocks check not yet ended (27.0 ps in 1.1) | open |
+| port budgets (270, 340, 370 ps; 2.0 ns; scan 40%) | locked limits | sign-off's slack, constrained and sdc checks pass | met |
+| clock skew at port registers | 5% of the period (34 ps) | 16.7 ps from the mean of 319.8 ps at SS, 10.2 ps at FF (931 port registers, sign-off's clocks check) | met |
+| clock slew | 60 ps | 26.7 ps | met |
 | modes | func, shift with 16 chains | both timed; 16 chains, 196 spare flops among them | met |
 | outline | 2:1, long side west to east, 63% starting utilization | die 341.928 x 173.340 um, core 337.6 x 169.0 um, frozen | met |
 | pins by edge, raw bus in bit order west to east | plan | floorplan check passes; LEF, DEF and GDS pins agree | met |
 | routing layers | M1 to M7 for signals, M8 and M9 for power | signals on M2 to M7; supply straps on M8 and M9 | met |
-| DRC | no class of error beyond a stock block's | sign-off's DRC check not yet ended | open |
+| DRC | no class of error beyond a stock block's | 0 judged violations; GDS and database agree | met |
 | LVS, equivalence | clean | LVS passes; equivalence proves the routed netlist equal to the RTL | met |
-| static IR drop per rail at TT | 3% | sign-off's IR check passes | met |
+| static IR drop per rail at TT | 3% | 0.66% VDD, 0.63% VSS | met |
 | SLVT share | at most 28% of cells | 7.3% | met |
 | flops behind clock gates | at least 90% | 97.5% | met |
 | idle power, clocks running | at most 15% of full load | 11.5% | met |
@@ -50,7 +56,7 @@ from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
 | pixel latency without backpressure | at most 20 cycles, fixed | 17 cycles for every beat | met |
 | raw pass-through latency | exactly 3 cycles | 3 | met |
 | throughput, two lanes | 2000 pixels per 1000 cycles | 2000 | met |
-| gate-level runs, mutants | all runs pass; 85% / 70% caught | gate-level runs not yet ended; 26 of 30 and 20 of 20 | open |
+| gate-level runs, mutants | all runs pass; 85% / 70% caught | 24 of 24 runs pass; 26 of 30 and 20 of 20 | met |
 | spare cells | about 1.5%, every register within about 25 um of a cluster | 1,638 cells (1.5% of 106,553) | met |
 | metal revision | `REVISION` from tie cell pairs, movable in metal | 0x1200; revision bench run passes | met |
 | size | about 80,000 placed instances, 18 macros | 92,437 synthesized and 106,553 placed cells, 18 macros | over the plan |
@@ -86,19 +92,23 @@ tree without waiting for the gates, a wider skew limit, flop sizing) found at
 best 40.30 mW with ratios of 37.5% and 9.8%, with a tree skew limit of 54 ps,
 but on the release netlist that limit put the port registers 34.2 ps from
 the mean, over the 34 ps limit (run r31), so the limit stays at 25 ps.
+Each missed aim stands as a row of the project's own in `signoff/pending`,
+with its best figure; those rows name no sign-off check.
 
 The rehearsal ECO `eco/rev01` moves to the 1.2 base (0x1200 to 0x1201).
-Its ECO stage ran on the 1.2 release build (4 spares, 12 nets, 0 router
-violations, run r32); its sign-off run was stopped to leave memory for the
-release's own sign-off and has not been run to its end on 1.2.
+The ECO stage now holds every net that an ECO does not edit as a FIXED
+wire while the router runs, and `make eco-metal` compares every net of the
+ECO's DEF with the base's (`flow/eco_wires.py`): on the 1.2 rehearsal only
+the 12 edited nets differ (run r33). The rehearsal's sign-off on the 1.2 base was running when this was written.
 
 What stays weak: the DRC deck samples 126 of 630 windows a draw; the
 SRAM-pin spacing is decided only by the chip's DRC with the real SRAM
 layout; four mutants survive, each listed with its reason in
 `tb/README.rst`; the sign-off command's bench takes twelve runs, so the
-`revision` run is only in `make bench`; the ECO stage lets the router move
-wires of a neighbouring net that it did not edit (run r32) and has not met a
-pin without access (DRT-1231); timing, power and drop that touch an SRAM rest
+`revision` run is only in `make bench`; an ECO's new wires still change
+the coupling of the nets beside them, and its stage has not met a pin
+without access (DRT-1231); the project's port-skew script reads the flow's
+extraction, 1.5 ps off sign-off's on 1.2 (run r33); timing, power and drop that touch an SRAM rest
 on their typical-only views.
 
 ## Building and testing
