@@ -142,5 +142,7 @@ What stays open
 ---------------
 
 The power and cell aims were missed; each stands in ``signoff/pending``
-with its best figure, and run r30 gives the attempts. The rehearsal's sign-off on
-the 1.2 base was running when this was written (run r33).
+with its best figure, and run r30 gives the attempts. The rehearsal on the 1.2 base
+(0x1200 to 0x1201) signed off with its frozen check passing (run r33); its
+sign-off step ran in the working checkout on the release build, and ``make
+rehearsal`` as a whole was not run from a clean checkout.

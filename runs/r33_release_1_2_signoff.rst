@@ -168,4 +168,31 @@ stage: 13 pins moved, 4 spares used, 12 nets changed, 0 nets routed again,
 no cell added, moved, resized or removed. Its sign-off
 (``signoff run eco/rev01/signoff.toml --record``) is given below.
 
-Its sign-off was running when this record was written.
+Its sign-off ran in the working checkout (commit e7f2944, the design of
+7c9133e and the mended ECO stage), on the release build of run r31, whose
+filled DEF equals the clean build's above, alone on the machine but for a
+CI run in its first 20 minutes. It is the sign-off step of ``make
+rehearsal``, run by hand with ``--record`` so that ``runs/signoff.csv``
+holds the rehearsal's figures on the 1.2 base in place of those of the 1.1
+base; ``make rehearsal`` itself was not run from a clean checkout.
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 595 s
+           base_layers, ports, pins, pin_order, outline, M8, M9, V7, V8: 0 changes each
+   PASS  lvs          7 of 7 items passed, 836 s
+   PASS  equiv        6 of 6 items passed, 1149 s
+   PASS  slack        36 of 36 items passed, 1970 s
+           setup 0.015315 ns at SS, hold 0.009598 ns at FF (the same as the base)
+   PASS  clocks       16 of 16 items passed, 4481 s
+           port_skew/func/SS/clk 0.016719 ns, mean 0.3198; slew 26.733 ps
+   PASS  routing      6 of 6 items passed, 4458 s
+   PASS  gatesim      24 of 24 items passed, 9471 s
+   PASS  drc          3 of 3 items passed, 10099 s
+   PASS  mutants      2 of 2 items passed, 10315 s
+   SIGNOFF PASS baranof_ltm_rev01: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The record check is not applicable in a run that records. The rows of
+``baranof_ltm_rev01`` in ``runs/signoff.csv`` changed from the 1.1 base's to
+the 1.2 base's: setup 23.1 to 15.3 ps, hold 7.9 to 9.6 ps, cell area 17,796
+to 17,475.5 um2, wire 769,067 to 776,188 um, power 62.43 to 62.53 mW.

@@ -54,3 +54,4 @@ r29,release 1.1 baseline,flow rebuild,18.6,0,,,0,17796,109452,flow of 2a11c3a (d
 r30,release 1.2 trials,ECO stage,,0,,,0,,106352,twelve trial builds on the 1.1 netlist: macro lead per macro; sizing; power-priced placement; tree without insertion delay; skew limits 25 40 54 ps; flop sizing; best power 40.30 mW (t11) best cells 106351 (t4)
 r31,release 1.2,sign-off partial,15.3,0,9.6,,0,17475,106553,build of 7c9133e; record run of size placement routing power slack constrained exceptions bench; sign-off run not ended at this commit (20 checks passed); own checks pass; power 41.00 mW 39.0% 11.5%
 r33,release 1.2,sign-off,15.3,0,9.6,,0,17475,106553,make signoff (--release) in a fresh clone of aa00f68 (design of 7c9133e): SIGNOFF PASS (29 passed; 5 N/A); DEF identical to r31; port skew 16.7 ps from 319.8 ps; slew 26.7 ps; IR 0.66%/0.63%; DRC 0 judged; own checks pass; ECO stage holds unedited nets (eco_wires 0 unedited differ); 1.1 base DEF b28b68f5 again
+r34,rehearsal ECO rev01 on 1.2,sign-off,15.3,0,9.6,,0,17475.5,106553,ECO stage with unedited nets held (e7f2944) on the r31 build; eco_wires 12 nets differ all edited; signoff --record: SIGNOFF PASS baranof_ltm_rev01 (29 passed); frozen 9 of 9; rev01 rows of signoff.csv now from the 1.2 base

@@ -30,16 +30,16 @@ baranof_ltm_rev01,bench_pixels_per_kcycle,2000
 baranof_ltm_rev01,bench_quarter_from_ns,30236
 baranof_ltm_rev01,bench_quarter_to_ns,31868
 baranof_ltm_rev01,bench_raw_latency_cycles,3
-baranof_ltm_rev01,cell_area_um2,17796
+baranof_ltm_rev01,cell_area_um2,17475.5
 baranof_ltm_rev01,core_area_um2,57062.5
 baranof_ltm_rev01,die_area_um2,59269.8
 baranof_ltm_rev01,excepted_endpoints,156
 baranof_ltm_rev01,exceptions,8
-baranof_ltm_rev01,hold_slack_ns,0.007869
+baranof_ltm_rev01,hold_slack_ns,0.009598
 baranof_ltm_rev01,max_delays_ns,5.68
 baranof_ltm_rev01,period_ns,0.68
-baranof_ltm_rev01,power_mw,62.4264
-baranof_ltm_rev01,setup_slack_ns,0.023085
-baranof_ltm_rev01,synth_cells,92814
+baranof_ltm_rev01,power_mw,62.5281
+baranof_ltm_rev01,setup_slack_ns,0.015315
+baranof_ltm_rev01,synth_cells,92984
 baranof_ltm_rev01,timed_endpoints,123341
-baranof_ltm_rev01,wire_length_um,769067
+baranof_ltm_rev01,wire_length_um,776188

@@ -99,7 +99,7 @@ The rehearsal ECO `eco/rev01` moves to the 1.2 base (0x1200 to 0x1201).
 The ECO stage now holds every net that an ECO does not edit as a FIXED
 wire while the router runs, and `make eco-metal` compares every net of the
 ECO's DEF with the base's (`flow/eco_wires.py`): on the 1.2 rehearsal only
-the 12 edited nets differ (run r33). The rehearsal's sign-off on the 1.2 base was running when this was written.
+the 12 edited nets differ (run r33). Its sign-off on the 1.2 base, recorded with `--record`, ended in `SIGNOFF PASS baranof_ltm_rev01: 29 passed` with the frozen check passing (run r33; the sign-off step run in the working checkout on the release build, not `make rehearsal` from a clean checkout).
 
 What stays weak: the DRC deck samples 126 of 630 windows a draw; the
 SRAM-pin spacing is decided only by the chip's DRC with the real SRAM
