@@ -30,7 +30,10 @@ port                   dir   width  clock        meaning
 ``pix_in_tlast``       in    1      ``clk``      last beat of a line, checked only
 ``pix_in_tuser``       in    1      ``clk``      first beat of a frame
 ``ovl_in_tdata``       in    77     ``clk``      seam tile [76:72], lens B RGB [71:36],
-                                                 lens A RGB [35:0]
+                                                 lens A RGB [35:0]; each RGB field is laid
+                                                 out as a lane of ``pix_in_tdata`` (R in
+                                                 [11:0], G in [23:12], B in [35:24] of the
+                                                 field)
 ``ovl_in_tvalid``      in    1      ``clk``      a pair is offered
 ``ovl_in_tready``      out   1      ``clk``      the pair is taken in this cycle
 ``ovl_in_tlast``       in    1      ``clk``      last pair of an overlap frame
@@ -181,7 +184,9 @@ closed while a solved set waits for its swap       0 until the swap at the next 
 The port therefore takes at most one pair every two cycles. When an overlap
 frame that has taken at least one pair is still open at the second pixel
 frame end after its first pair, it is closed there as if its last pair had
-come, ``MISSING_OVL_LAST`` is set, and the pairs taken so far are solved.
+come, ``MISSING_OVL_LAST`` is set, and the pairs taken so far are solved. A
+pixel frame end here is a frame that ends with the last beat of its last
+line. A frame cut by an early start of frame is not a frame end here.
 
 Pixel output
 ------------

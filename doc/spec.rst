@@ -66,7 +66,7 @@ Each lens has a table of 128 tiles, 8 columns by 16 rows. Tile column ``c``
 of a lens has its centre at ``xl = tile_w/2 + c x tile_w``. The bilateral
 grid has 32 cell columns, cell column ``c`` centred at
 ``x = cell_w/2 + c x cell_w``. Tile rows and cell rows share one pitch:
-row ``r`` is centred at ``y = row_h/2 + r x row_h``. The histogram's 32 seam
+row ``r`` is centred at ``y = (row_h div 2) + r x row_h``. The histogram's 32 seam
 tiles are numbered ``seam x 16 + row``, where seam 0 is at column ``s`` and
 seam 1 at ``s`` + width/2.
 
@@ -74,12 +74,13 @@ Interpolation positions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A position ``p`` along an axis with ``n`` centres at pitch ``d`` (first centre
-at ``d/2``) gives a pair of indices and a weight:
+at ``h`` = ``d`` div 2, which matters for an odd ``row_h``) gives a pair of
+indices and a weight:
 
-* ``p < d/2``: ``i0 = i1 = 0`` and ``f = 0``
-* ``p >= d/2 + (n-1) x d``: ``i0 = i1 = n - 1`` and ``f = 0``
-* otherwise ``i0 = (p - d/2) div d``, ``i1 = i0 + 1`` and
-  ``f = min(1023, rne((p - d/2 - i0 x d) x R, 10))``
+* ``p < h``: ``i0 = i1 = 0`` and ``f = 0``
+* ``p >= h + (n-1) x d``: ``i0 = i1 = n - 1`` and ``f = 0``
+* otherwise ``i0 = (p - h) div d``, ``i1 = i0 + 1`` and
+  ``f = min(1023, rne((p - h - i0 x d) x R, 10))``
 
 where ``R`` is the axis's reciprocal register. Weights are 10-bit fractions
 of 1024. The axes are lens-local columns against tiles (``n`` = 8,

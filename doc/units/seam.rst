@@ -23,13 +23,17 @@ Ports
 ===============================  =====  ======================================================
 port                             dir    meaning
 ===============================  =====  ======================================================
-``ovl_in_tdata[76:0]``           in     seam tile [76:72], lens B RGB [71:36], lens A RGB [35:0]
+``ovl_in_tdata[76:0]``           in     seam tile [76:72], lens B RGB [71:36], lens A RGB [35:0];
+                                        each RGB field laid out as a lane of ``pix_in_tdata``
+                                        (R in [11:0], G in [23:12], B in [35:24] of the field)
 ``ovl_in_tvalid``                in     AXI4-Stream valid
 ``rst_early``                    in     core reset one cycle ahead of ``rst``, clears the
                                         ready flop only
 ``ovl_in_tready``                out    a register output, see below
 ``ovl_in_tlast``                 in     last pair of an overlap frame
-``pix_frame_end``                in     pulse at the end of every pixel frame
+``pix_frame_end``                in     pulse at the end of every pixel frame that ends with
+                                        its last line; a frame cut by an early start of frame
+                                        is not a frame end here
 ``table_swap``                   in     pulse, only while ``set_ready`` is 1
 ``set_ready``                    out    a solved set waits in the back half
 ``solver_busy``                  out    a solve runs, or an ended frame waits to start one
@@ -137,7 +141,8 @@ still waits for its swap, the solver does not start, so the port stays low
 until ``table_swap`` and the read-out that follows it. A second overlap frame
 therefore never overwrites a set that has not been used.
 
-A missing ``ovl_in_tlast`` is covered by the pixel frame ends. An overlap
+A missing ``ovl_in_tlast`` is covered by the pixel frame ends. A frame cut
+by an early start of frame is not a frame end here. An overlap
 frame is open from its first accepted pair. The first ``pix_frame_end`` while
 it is open is noted, and a second one ends the frame as if the last pair had
 carried ``ovl_in_tlast``. ``status_missing_ovl_last`` pulses in the next
@@ -428,5 +433,7 @@ Known limits
 * The unit is larger than planned (about 23,000 cells against 12,000),
   mainly through the 76-bit fit engine, the four divider lanes and the
   product pipeline.
-* The schedule reads one group at a time, so the overlap port stays low for
-  about 7,700 cycles after each frame.
+* The schedule reads one group at a time, so the overlap port stays low
+  after each frame: when no solved set waits, it reopens 8,074 to 8,075
+  cycles after the pair with ``ovl_in_tlast`` is taken (8,075 in the forward
+  case of the unit bench, 8,074 in the registers and degenerate cases).
