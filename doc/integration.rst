@@ -20,10 +20,13 @@ view       content                                                     corners a
 GDS        the routed layout merged with the kit's cell layouts; the
            18 SRAM cells are empty, for the chip's SRAM layouts
 LEF        outline, pins, routing obstructions and the supply straps
-Liberty    timing model of every port, clock insertion included        SS and FF
+Liberty    timing model of every port, clock insertion included        SS and FF, ``func``
 netlist    routed gate-level netlist, scan chains stitched
 SPEF       parasitics extracted from the routed layout
-SDC        clocks, port budgets, case analysis and exceptions          ``func``, ``shift``
+SDC        ``baranof_ltm_func.sdc``: clocks, port budgets, case         ``func``
+           analysis and exceptions of the functional mode
+SDC        ``baranof_ltm_shift.sdc``: clocks, port budgets and          ``shift``
+           exceptions of scan shift
 =========  ==========================================================  ==================
 
 Each Liberty view is written in a session that has only its own corner
@@ -36,6 +39,12 @@ timer without that term leaves out: on four pixel inputs (``pix_in_tdata``
 bits 12, 15, 20 and 22) the views' setup and hold arcs are up to 12 ps more
 pessimistic than such a timer reads the routed netlist (run r19). The views
 check compares them with the routed netlist in the timer that wrote them.
+
+Each SDC view holds one mode, with its port budgets counted from the
+routed clock tree's mean arrival (a ``-reference_pin`` at a port register).
+The views check compares each with its mode's constraints read alone on the
+final database: clocks and periods, port delays, case analysis, exceptions
+and the rest, entry by entry.
 
 The kit has no layout for its SRAM macros, so their cells in the GDS are
 empty, as in the kit's own merge, and the chip places the SRAMs' own

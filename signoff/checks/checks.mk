@@ -46,8 +46,9 @@ check-port_skew:
 	  grep -qE '^PASS ' $(CHECKS_BUILD)/port_skew.log && test $$status -eq 0
 
 # Hand-off views against the layout: the LEF's pins against the routed DEF
-# and the GDS, and each corner's Liberty arcs against the routed netlist with
-# its parasitics at that corner
+# and the GDS, each corner's Liberty arcs against the routed netlist with
+# its parasitics at that corner, and each mode's constraints view against
+# that mode's constraints
 CHECKS_VIEW_CORNERS = ss ff
 checks_view_lib = $(CHECKS_VIEWS)/baranof_ltm_$(if $(filter ss,$(1)),slow,fast).lib
 
@@ -75,6 +76,23 @@ views-timing-%: FORCE
 	  grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/views/compare_$*.log || echo "FAIL views_timing $* no verdict"; \
 	  grep -qE '^PASS ' $(CHECKS_BUILD)/views/compare_$*.log && test $$status -eq 0
 
+# One constraints view a mode, against that mode's constraints read alone on
+# the final database by the timer that wrote the views, and against the
+# mode's own file for its clocks and the groups of commands it holds
+CHECKS_VIEW_MODES = func shift
+checks_mode_sdc = $(if $(filter func,$(1)),$(SDC_FUNC),$(if $(filter shift,$(1)),$(SDC_SHIFT),no-such-mode))
+views-sdc-%: FORCE
+	@mkdir -p $(CHECKS_BUILD)/views
+	@rm -f $(CHECKS_BUILD)/views/sdc_reference_$*.sdc; \
+	$(CHECKS_LIB_ENV) CHECK_ODB=$(FLOW_BUILD)/7_1_fill.odb CHECK_SDC=$(call checks_mode_sdc,$*) \
+	  CHECK_OUT=$(CHECKS_BUILD)/views/sdc_reference_$*.sdc $(LAYOUT_TIMER) signoff/checks/views_sdc.tcl \
+	  > $(CHECKS_BUILD)/views/sdc_reference_$*.log 2>&1 && test -s $(CHECKS_BUILD)/views/sdc_reference_$*.sdc || \
+	  { grep '^FAIL' $(CHECKS_BUILD)/views/sdc_reference_$*.log || echo "FAIL views_sdc $* reference not written"; exit 1; }; \
+	python3 signoff/checks/views_sdc.py $* $(CHECKS_VIEWS)/baranof_ltm_$*.sdc \
+	  $(CHECKS_BUILD)/views/sdc_reference_$*.sdc $(call checks_mode_sdc,$*) > $(CHECKS_BUILD)/views/sdc_$*.log 2>&1; status=$$?; \
+	cat $(CHECKS_BUILD)/views/sdc_$*.log; grep -qE '^(PASS|FAIL) ' $(CHECKS_BUILD)/views/sdc_$*.log || echo "FAIL views_sdc $* no verdict"; \
+	grep -qE '^PASS ' $(CHECKS_BUILD)/views/sdc_$*.log && test $$status -eq 0
+
 check-views:
 	@mkdir -p $(CHECKS_BUILD)/views
 	@status=0; \
@@ -82,6 +100,7 @@ check-views:
 	  $(FLOW_BUILD)/7_2_final.gds > $(CHECKS_BUILD)/views/pins.log 2>&1 || status=1; \
 	grep -E '^(PASS|FAIL) ' $(CHECKS_BUILD)/views/pins.log || { echo "FAIL views_pins no verdict"; status=1; }; \
 	$(MAKE) --no-print-directory -k -j 2 $(addprefix views-timing-,$(CHECKS_VIEW_CORNERS)) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 $(addprefix views-sdc-,$(CHECKS_VIEW_MODES)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "PASS views"; else echo "FAIL views"; fi; exit $$status
 
 # Latency figures of the last bench run

@@ -119,9 +119,11 @@ layout flow at full size through detailed routing and the ECO stage with its
 own checks, the early sign-off run on the placed design, the floorplan and
 scan check, and the equivalence of the routed netlist with the RTL.
 `make signoff` rebuilds the block from a clean checkout to GDS and hand-off
-views and runs the sign-off command with the project's own checks, the views
-check among them. Other
-targets are `make bench` (the twelve testbench runs), `make units` (the unit
+views (`build/flow/views`: LEF, Liberty at SS and FF, netlist, SPEF, and one
+SDC a mode, `baranof_ltm_func.sdc` and `baranof_ltm_shift.sdc`) and runs the
+sign-off command with the project's own checks, the views check among them,
+which compares each SDC view with its mode's constraints. Other
+targets are `make bench` (the thirteen testbench runs), `make units` (the unit
 benches), `make cases` (regenerates the test cases from the C model), and
 `make synth`, `place`, `cts`, `route`, `eco`, `finish`, `views` and `picture`
 for the layout stages, `make base BASE=1.1` to build an earlier release from
