@@ -599,9 +599,10 @@ static void case_workload(const char *root)
     wait_outputs();
     measure(1, 0);
 
-    /* one in four: a quarter of each input */
+    /* one in four: a pixel beat in four per lane, a pair in eight cycles,
+       raw every cycle */
     span f3 = frame(&small, SCENE, 3);
-    raw_traffic(RAW_ONE_IN_FOUR);
+    raw_traffic(RAW_EVERY_CYCLE);
     release_pixels(f3.end, ONE_IN_FOUR);
     wait_pixels(f3.first + 1);
     span o3 = overlap_frame(600, SEAM_NORMAL, 4);
