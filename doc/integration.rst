@@ -274,33 +274,51 @@ later change to the macros' activity does not eat into the chip's share.
 Power figures
 ~~~~~~~~~~~~~
 
-Power at TT from the testbench's workload, over the windows that the bench
-marks (full load, one valid pixel in four per lane, and idle with the
-clocks running), from the routed netlist with its parasitics and the
-activity of a gate-level run of each window (``make check-power_ratios``):
-release 1.1 from run r29 (the r27 design), release 1.2 from the release
-build of commit 7c9133e (run r31, the same layout as run r33). The macro
-column is the SRAM models' own Liberty power, without the specification's
-analysis figures, and rests on their typical-only views, so it is an
-estimate.
+Power at TT from the testbench's workload, over the three windows of 2,400
+cycles that the bench marks, from the routed netlist with its parasitics
+and the activity of a gate-level run of each window (``make
+check-power_ratios``). The windows drive:
 
-=========  =======  ==========  =============  =====  ===========  ======  =====
-window     release  sequential  combinational  clock  cells total  macros  total
-=========  =======  ==========  =============  =====  ===========  ======  =====
-full       1.1      19.50       10.10          11.20  40.80        31.40   72.2
-full       1.2      19.10       10.40          11.50  41.00        31.40   72.4
-quarter    1.1      6.15        3.77           5.92   15.84        10.10   25.9
-quarter    1.2      6.03        3.87           6.07   15.97        10.10   26.1
-idle       1.1      1.17        0.14           3.28   4.59         2.32    6.9
-idle       1.2      1.14        0.18           3.39   4.71         2.32    7.0
-=========  =======  ==========  =============  =====  ===========  ======  =====
+============  ================================  ===================  ==================
+window        pixel lanes                       overlap pairs        raw bus
+============  ================================  ===================  ==================
+full load     a beat every cycle on each lane   one every 2 cycles   a beat every cycle
+one in four   one beat in 4 cycles per lane     one in 8 cycles      a beat every cycle
+idle          nothing offered                   nothing offered      nothing offered
+============  ================================  ===================  ==================
 
-Power is in mW. In release 1.2 the standard cells draw 39.0% of full load
-at one pixel in four and 11.5% at idle (1.1: 38.8% and 11.3%), against the
-specification's 40% and 15%. Release 1.2 aimed at 5% less power at full load
-and missed it (its release note gives the attempts). Before the coarse
-clock gates (run r18) the cells drew 40.7% and 16.1%, most of the idle
-power being the clock tree that feeds the register clock gates.
+The clocks run in every window. Release 1.2 with the present workload case
+is run r35 (the layout of runs r31 and r33). The rows marked "raw 1 in 4"
+come from an earlier case, whose one-in-four window ran the raw bus at one
+beat in four: release 1.1 from run r29 (the r27 design), release 1.2 from
+run r31. The macro column is the SRAM models' own Liberty power, without
+the specification's analysis figures, and rests on their typical-only
+views, so it is an estimate.
+
+========================  ========  ===========  ==============  ======  ============  =======  =====
+window                    release   sequential   combinational   clock   cells total   macros   total
+========================  ========  ===========  ==============  ======  ============  =======  =====
+full                      1.1       19.50        10.10           11.20   40.80         31.40    72.2
+full                      1.2       19.10        10.40           11.50   41.00         31.40    72.4
+one in four               1.2       8.21         6.54            6.74    21.49         10.10    31.6
+one in four, raw 1 in 4   1.1       6.15         3.77            5.92    15.84         10.10    25.9
+one in four, raw 1 in 4   1.2       6.03         3.87            6.07    15.97         10.10    26.1
+idle                      1.1       1.17         0.14            3.28    4.59          2.32     6.9
+idle                      1.2       1.14         0.18            3.39    4.71          2.32     7.0
+========================  ========  ===========  ==============  ======  ============  =======  =====
+
+Power is in mW. In release 1.2 the standard cells draw 52.4% of full load
+in the one-in-four window and 11.5% at idle, against the specification's
+40% and 15%: the one-in-four limit is missed. The raw pass-through runs at
+full rate in both the full and the one-in-four window and draws about
+7.4 mW there, 18% of full load (its 822 flops 2.98 mW; port buffers,
+repeaters and clock leaves the rest; ``make power-units``, run r35). Were
+the rest of the block to draw exactly a quarter of its full-load power
+above idle, the window would still draw 47%, and 38.5% only with no idle
+power at all. Release 1.2 aimed at 5% less
+power at full load and missed it (its release note gives the attempts).
+Most of the idle power is the clock tree that feeds the register clock
+gates.
 
 Frame timing
 ------------

@@ -71,16 +71,23 @@ scan lockup latch                 1               1
 placed cells                      109,452         106,553
 ================================  ==============  ==============
 
-============  =======  ==========  =============  =====  ==============
-window        release  sequential  combinational  clock  standard cells
-============  =======  ==========  =============  =====  ==============
-full load     1.1      19.50       10.10          11.20  40.80 mW
-full load     1.2      19.10       10.40          11.50  41.00 mW
-one in four   1.1      6.15        3.77           5.92   15.84 (38.8%)
-one in four   1.2      6.03        3.87           6.07   15.97 (39.0%)
-idle          1.1      1.17        0.14           3.28   4.59 (11.3%)
-idle          1.2      1.14        0.18           3.39   4.71 (11.5%)
-============  =======  ==========  =============  =====  ==============
+=======================  =======  ==========  =============  =====  ==============
+window                   release  sequential  combinational  clock  standard cells
+=======================  =======  ==========  =============  =====  ==============
+full load                1.1      19.50       10.10          11.20  40.80 mW
+full load                1.2      19.10       10.40          11.50  41.00 mW
+one in four, raw 1 in 4  1.1      6.15        3.77           5.92   15.84 (38.8%)
+one in four, raw 1 in 4  1.2      6.03        3.87           6.07   15.97 (39.0%)
+one in four              1.2      8.21        6.54           6.74   21.49 (52.4%)
+idle                     1.1      1.17        0.14           3.28   4.59 (11.3%)
+idle                     1.2      1.14        0.18           3.39   4.71 (11.5%)
+=======================  =======  ==========  =============  =====  ==============
+
+The rows "raw 1 in 4" come from the workload case of runs r29 and r31,
+whose one-in-four window ran the raw bus at one beat in four. With the
+present case, the raw bus every cycle in that window, release 1.2 draws
+52.4% of full load there (run r35, same layout), over the specification's
+40%; the README and ``signoff/pending`` list the miss.
 
 ==========================================  ==============  ==============
 figure                                      1.1             1.2
@@ -134,8 +141,11 @@ command, run with ``--release``, ended in ``SIGNOFF PASS baranof_ltm: 29
 passed`` (not applicable: frozen, antenna, rebuilt, levels, faults). The
 project's own checks in the same run (``checks``, ``check-final``,
 ``scan-sim``, ``fourstate``, ``fourstate-netlist``) all passed, the views
-check among them, on Liberty, LEF, GDS, netlist, SPEF and SDC views built
-again from this layout. ``runs/signoff.csv`` holds the figures recorded
+check among them, which compared the LEF with the DEF and the GDS and the
+Liberty views with the routed netlist and its SPEF, on views built again
+from this layout. It did not read the SDC view, which held the ``func``
+mode only; the views of run r35 hold one SDC view per mode, and the check
+now compares each with its mode's constraints. ``runs/signoff.csv`` holds the figures recorded
 from this build (run r31), which the record check of run r33 matched.
 
 What stays open

@@ -16,7 +16,7 @@ baranof_ltm,exceptions,8
 baranof_ltm,hold_slack_ns,0.009598
 baranof_ltm,max_delays_ns,5.68
 baranof_ltm,period_ns,0.68
-baranof_ltm,power_mw,62.5275
+baranof_ltm,power_mw,64.0542
 baranof_ltm,setup_slack_ns,0.015315
 baranof_ltm,synth_cells,92437
 baranof_ltm,timed_endpoints,123341

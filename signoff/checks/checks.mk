@@ -171,6 +171,17 @@ $(CHECKS_GATESIM)/%.clock_power.txt: $(CHECKS_GATESIM)/%.vcd signoff/checks/cloc
 clock-power: $(foreach window,$(CHECKS_WINDOWS),$(CHECKS_GATESIM)/$(window).clock_power.txt)
 	@cat $^
 
+# Standard-cell power of each window by unit, a report beside the power check
+$(CHECKS_GATESIM)/%.cells.txt: $(CHECKS_GATESIM)/%.vcd signoff/checks/power_units.tcl $(CHECKS_NETLIST) $(CHECKS_SPEF)
+	@rm -f $@
+	@$(CHECKS_LIB_ENV) CHECK_NETLIST=$(CHECKS_NETLIST) CHECK_SPEF=$(CHECKS_SPEF) CHECK_SDC=$(SDC_FUNC) \
+	  CHECK_POWER_DIR=$(CHECKS_GATESIM) CHECK_WINDOW=$* sta -no_init -no_splash -exit signoff/checks/power_units.tcl \
+	  > $(CHECKS_GATESIM)/$*.cells.log 2>&1 || { tail -n 3 $(CHECKS_GATESIM)/$*.cells.log; exit 1; }
+	@test -s $@
+.PHONY: power-units
+power-units: $(foreach window,$(CHECKS_WINDOWS),$(CHECKS_GATESIM)/$(window).cells.txt)
+	@python3 signoff/checks/power_units.py $(CHECKS_GATESIM) $(CHECKS_NETLIST)
+
 # Each job takes one thread. A failed simulation or power run leaves no
 # report behind to be judged.
 CHECKS_POWER_JOBS ?= 3

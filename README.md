@@ -34,7 +34,7 @@ and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
 from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
 `SIGNOFF PASS`); `doc/release.rst` is its release note.
 
-| target | limit | result (release 1.2, runs r31 and r33) | status |
+| target | limit | result (release 1.2, runs r31, r33 and r35) | status |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +15.3 ps worst slack (func), +1.85 ns (shift) | met |
 | hold at FF and SS, 8 ps uncertainty | 0 ps | +9.6 ps worst slack (FF) | met |
@@ -51,8 +51,8 @@ from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
 | static IR drop per rail at TT | 3% | 0.66% VDD, 0.63% VSS | met |
 | SLVT share | at most 28% of cells | 7.3% | met |
 | flops behind clock gates | at least 90% | 97.5% | met |
-| idle power, clocks running | at most 15% of full load | 11.5% | met |
-| one valid pixel in four per lane | at most 40% of full load | 39.0% | met |
+| idle power, clocks running | at most 15% of full load | 11.5% (run r35) | met |
+| one valid pixel in four per lane | at most 40% of full load | 52.4%: 21.49 of 41.00 mW, the raw bus every cycle (run r35) | missed |
 | pixel latency without backpressure | at most 20 cycles, fixed | 17 cycles for every beat | met |
 | raw pass-through latency | exactly 3 cycles | 3 | met |
 | throughput, two lanes | 2000 pixels per 1000 cycles | 2000 | met |
@@ -61,16 +61,37 @@ from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
 | metal revision | `REVISION` from tie cell pairs, movable in metal | 0x1200; revision bench run passes | met |
 | size | about 80,000 placed instances, 18 macros | 92,437 synthesized and 106,553 placed cells, 18 macros | over the plan |
 
+The power windows are three spans of 2,400 cycles in the testbench's
+workload case, and the project's power check (`make check-power_ratios`)
+takes the standard cells' power at TT in each from a gate-level run of the
+routed netlist with its parasitics. Full load offers a pixel beat every
+cycle on each lane, an overlap pair every two cycles and a raw beat every
+cycle; one in four offers one pixel beat in four cycles per lane, one pair
+in eight cycles and a raw beat every cycle; idle offers nothing on any
+input, the raw bus included, with the clocks running.
+
+The one-in-four window misses its limit. The raw pass-through runs at full
+rate in both windows and draws about 7.4 mW there, 18% of full load: its
+822 flops 2.98 mW, and its port buffers, repeaters and clock leaves the
+rest (run r35, power by unit). Were every other part of the block to draw
+exactly a quarter of its full-load power above idle, the window would still
+draw 47%, and 38.5% only with no idle power at all. No change was made to
+meet it. The miss stands as a row of the project's own in
+`signoff/pending`.
+
 Release 1.2 aimed to take back power and cells on the frozen outline. The
 power figures come from the project's power check (gate-level workload run,
 TT) on the routed netlist with its parasitics: release 1.1 from run r29,
-release 1.2 from the release build of run r31.
+release 1.2 from the release build of run r31, both with a workload case
+whose one-in-four window ran the raw bus at one beat in four; release 1.2
+with the present case, the raw bus every cycle in that window, from run
+r35 on the same layout.
 
 | figure | release 1.1 | aim of 1.2 | release 1.2 | status |
 |---|---|---|---|---|
 | standard-cell power, full load | 40.80 mW | at most 38.76 mW | 41.00 mW | missed |
 | placed cells | 109,452 | at most 105,452 | 106,553 | missed |
-| one pixel in four, of full load | 38.8% | at most 38.8% | 39.0% | missed |
+| one pixel in four, raw bus one beat in four, of full load | 38.8% | at most 38.8% | 39.0% | missed |
 | idle, of full load | 11.3% | at most 11.3% | 11.5% | missed |
 | setup at SS, hold at FF | +24.3 ps, +7.9 ps | at least +10, +5 ps | +15.3 ps, +9.6 ps | met |
 
@@ -78,8 +99,9 @@ release 1.2 from the release build of run r31.
 |---|---|---|---|---|---|---|
 | full load | 1.1 | 19.50 | 10.10 | 11.20 | 40.80 | 31.40 |
 | full load | 1.2 | 19.10 | 10.40 | 11.50 | 41.00 | 31.40 |
-| one pixel in four | 1.1 | 6.15 | 3.77 | 5.92 | 15.84 | 10.10 |
-| one pixel in four | 1.2 | 6.03 | 3.87 | 6.07 | 15.97 | 10.10 |
+| one pixel in four, raw one beat in four | 1.1 | 6.15 | 3.77 | 5.92 | 15.84 | 10.10 |
+| one pixel in four, raw one beat in four | 1.2 | 6.03 | 3.87 | 6.07 | 15.97 | 10.10 |
+| one pixel in four, raw every cycle (r35) | 1.2 | 8.21 | 6.54 | 6.74 | 21.49 | 10.10 |
 | idle | 1.1 | 1.17 | 0.14 | 3.28 | 4.59 | 2.32 |
 | idle | 1.2 | 1.14 | 0.18 | 3.39 | 4.71 | 2.32 |
 
