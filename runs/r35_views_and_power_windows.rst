@@ -153,5 +153,11 @@ Not run here
 
 The sign-off command did not run on this build except for its bench and
 power checks (``--only power,bench --record``), which wrote the new power
-and bench figures into ``runs/signoff.csv``; the whole sign-off of this
-commit is run r36.
+and bench figures into ``runs/signoff.csv``: ``power_mw`` went from
+62.53 to 64.05 mW, the whole workload's mean with the macros, which moves
+by more than the record check's 2%. The rehearsal ECO was built again on
+this build (``make eco-metal ECO=eco/rev01``, its cases from the present
+model) and its bench and power checks were recorded the same way
+(``baranof_ltm_rev01`` ``power_mw`` 62.53 to 64.05 mW); its whole
+sign-off was not run again. The whole sign-off of the release is run
+r36.

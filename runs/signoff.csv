@@ -38,7 +38,7 @@ baranof_ltm_rev01,exceptions,8
 baranof_ltm_rev01,hold_slack_ns,0.009598
 baranof_ltm_rev01,max_delays_ns,5.68
 baranof_ltm_rev01,period_ns,0.68
-baranof_ltm_rev01,power_mw,62.5281
+baranof_ltm_rev01,power_mw,64.0548
 baranof_ltm_rev01,setup_slack_ns,0.015315
 baranof_ltm_rev01,synth_cells,92984
 baranof_ltm_rev01,timed_endpoints,123341
