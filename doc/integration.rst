@@ -451,23 +451,38 @@ by writing 1.
 What was run and what was not
 -----------------------------
 
-Every figure in these notes comes from the routed design of run r21, which
-the sign-off run r22 rebuilt from a fresh clone of the release commit (the
-same DEF), or from r22 itself where it is named. The sign-off command ran
-every check on it and gave SIGNOFF PASS, and its release bars passed too
-(``runs/r22_release.rst``). The project's own checks ran on the same
-design in both runs: SLVT share, gated flops, port insertion delay, the
-views check, power ratios, latency, the scan shift through all 16 chains
-and the four-state runs of the RTL and the netlist; they all pass.
-``signoff/pending`` is empty.
+Each figure in these notes names the run that made it. The figures of
+release 1.2 come from one layout, the design of commit 7c9133e, which runs
+r31, r33, r35 and r36 built to the same filled DEF. Run r33 signed it off
+from a fresh clone with the workload case of that time. Run r35 wrote the
+hand-off views with one SDC view per mode and measured the power windows
+with the present workload case, whose one-in-four window runs the raw bus
+every cycle. Run r36 ran ``make signoff`` in a fresh clone of commit
+51e35d0, which holds that case and those views: the sign-off command gave
+SIGNOFF PASS with its release bars (``runs/r36_release_1_2_signoff_views.rst``),
+and of the project's own checks (SLVT
+share, gated flops, port insertion delay, the views check, power ratios,
+latency, the scan shift through all 16 chains and the four-state runs of
+the RTL and the netlist) all passed but the power ratios, whose
+one-in-four window misses its limit (52.4%, limit 40%). Figures of release 1.1 and of earlier
+designs (the drop history, the view arcs of run r19) come from the runs
+they name.
 
-The DRC deck runs on a sample of 126 of the die's 630 windows a draw; two
-draws were run (r21 and r22), with no judged marker. The SRAM cells of the
+``signoff/pending`` holds five rows of the project's own, none of which
+names a sign-off check: the one-in-four power target (52.4% against 40%,
+run r35) and the four aims of release 1.2 that were missed (power and
+cells at full load, and the idle and one-in-four ratios against release
+1.1's).
+
+The DRC deck runs on a sample of 126 of the die's 630 windows in each
+run; the sign-off runs of release 1.2 (r33 and r36) found no judged
+marker. The SRAM cells of the
 GDS are empty, and the sign-off command takes them as black boxes with
 their LEF pins, so the spacing between the block's wires at an SRAM pin and
 the SRAM's own metal is left to the chip's DRC with the SRAM layout: with
 the kit's abstract, whose supply stripes stand 24 nm beyond its pins, the
-deck marks 286 M4 end-spacing markers at those pins, inside the black box.
+deck marks 286 M4 end-spacing markers at those pins, inside the black box
+(run r21).
 
 Timing paths that touch an SRAM, the macros' power and with it the IR drop
 rest on the SRAMs' typical-only views and are estimates. Power figures come

@@ -20,13 +20,16 @@ clock lead is set from its own paths, the tree stage balances the port
 registers that sign-off counts, cells and flops with slack are sized down
 after the repairs, and setup repair keeps 10 ps in hand.
 `doc/release_1_2.rst` is its release note, `runs/r31_release_1_2.rst`
-the record of its build and `runs/r33_release_1_2_signoff.rst` that of its
-sign-off. `make signoff` in a fresh clone of commit aa00f68 (the design of
-7c9133e), with the locked limits beside it, rebuilt the same filled DEF as
+the record of its build and `runs/r36_release_1_2_signoff_views.rst` that
+of its sign-off. `make signoff` in a fresh clone of commit 51e35d0 (the
+design of 7c9133e, with one SDC view per mode and the present workload
+case), with the locked limits beside it, rebuilt the same filled DEF as
 run r31 and ended in `SIGNOFF PASS baranof_ltm: 29 passed` with
-`--release`, and every own check passed (run r33). **Release 1.2 is signed
-off.** Its aims of less power and fewer cells were missed (below and in
-`signoff/pending`).
+`--release` (run r36). **Release 1.2 is signed off.** Of the project's own
+checks in that run all passed but the power ratios: the one-in-four power
+window draws 52.4% of full load against the specification's 40%, a missed
+target (below and in `signoff/pending`). Its aims of less power and fewer
+cells were missed too.
 
 **Release 1.1** stays buildable from commit c0da77e (`make base BASE=1.1`)
 and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
@@ -34,7 +37,7 @@ and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
 from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
 `SIGNOFF PASS`); `doc/release.rst` is its release note.
 
-| target | limit | result (release 1.2, runs r31, r33 and r35) | status |
+| target | limit | result (release 1.2, runs r31, r35 and r36) | status |
 |---|---|---|---|
 | core clock, setup at SS 0.63 V 100 C with 5% OCV | 680 ps | +15.3 ps worst slack (func), +1.85 ns (shift) | met |
 | hold at FF and SS, 8 ps uncertainty | 0 ps | +9.6 ps worst slack (FF) | met |
@@ -121,7 +124,7 @@ The rehearsal ECO `eco/rev01` moves to the 1.2 base (0x1200 to 0x1201).
 The ECO stage now holds every net that an ECO does not edit as a FIXED
 wire while the router runs, and `make eco-metal` compares every net of the
 ECO's DEF with the base's (`flow/eco_wires.py`): on the 1.2 rehearsal only
-the 12 edited nets differ (run r33). Its sign-off on the 1.2 base, recorded with `--record`, ended in `SIGNOFF PASS baranof_ltm_rev01: 29 passed` with the frozen check passing (run r33; the sign-off step run in the working checkout on the release build, not `make rehearsal` from a clean checkout).
+the 12 edited nets differ (run r33). Its sign-off on the 1.2 base, recorded with `--record`, ended in `SIGNOFF PASS baranof_ltm_rev01: 29 passed` with the frozen check passing (run r33; the sign-off step run in the working checkout on the release build, not `make rehearsal` from a clean checkout). With the present workload case its bench and power figures were recorded again (run r35); its whole sign-off was not run again.
 
 What stays weak: the DRC deck samples 126 of 630 windows a draw; the
 SRAM-pin spacing is decided only by the chip's DRC with the real SRAM
@@ -130,8 +133,10 @@ layout; four mutants survive, each listed with its reason in
 `revision` run is only in `make bench`; an ECO's new wires still change
 the coupling of the nets beside them, and its stage has not met a pin
 without access (DRT-1231); the project's port-skew script reads the flow's
-extraction, 1.5 ps off sign-off's on 1.2 (run r33); timing, power and drop that touch an SRAM rest
-on their typical-only views.
+extraction, 1.5 ps off sign-off's on 1.2 (runs r33 and r36); the Liberty views
+are of the `func` mode only, so scan shift timing at the chip needs the
+netlist with the `shift` SDC view; timing, power and drop that touch an
+SRAM rest on their typical-only views.
 
 ## Building and testing
 
