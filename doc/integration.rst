@@ -67,7 +67,7 @@ In ``func`` the two clocks are asynchronous to each other, and the block
 crosses between them itself. In ``shift`` they must come from one source on
 the same rising edge, with the two edges no more than 100 ps apart at the
 block's pins, because one scan chain runs from ``reg_clk`` flops into
-``clk`` flops through a lockup latch. The block is signed off with a setup
+``clk`` flops through a lockup latch. The block is timed with a setup
 uncertainty of 3% of each period (20.4 ps on ``clk`` in ``func``, 150 ps at
 5 ns) and 8 ps for hold, so the chip's own jitter and skew at the pins must
 stay inside those figures.
@@ -213,8 +213,8 @@ Power
 The block's supply pins are its M9 straps, which run south to north over the
 whole core. They are 1.4 um wide, and each net has one every 4.8 um, with
 each VSS strap 2.4 um east of a VDD strap. The chip feeds them from above
-through an array of pads that covers the whole block, and the block's drop
-is signed off with exactly that array. A pad lands on every strap of its own
+through an array of pads that covers the whole block, and the sign-off
+command computes the block's drop with exactly that array. A pad lands on every strap of its own
 net that lies whole under it, which is two or three straps.
 
 ==========================  ===================================================
@@ -453,20 +453,22 @@ What was run and what was not
 
 Each figure in these notes names the run that made it. The figures of
 release 1.2 come from one layout, the design of commit 7c9133e, which runs
-r31, r33, r35 and r36 built to the same filled DEF. Run r33 signed it off
-from a fresh clone with the workload case of that time. Run r35 wrote the
-hand-off views with one SDC view per mode and measured the power windows
-with the present workload case, whose one-in-four window runs the raw bus
-every cycle. Run r36 ran ``make signoff`` in a fresh clone of commit
-51e35d0, which holds that case and those views: the sign-off command gave
-SIGNOFF PASS with its release bars (``runs/r36_release_1_2_signoff_views.rst``),
-and of the project's own checks (SLVT
-share, gated flops, port insertion delay, the views check, power ratios,
-latency, the scan shift through all 16 chains and the four-state runs of
-the RTL and the netlist) all passed but the power ratios, whose
-one-in-four window misses its limit (52.4%, limit 40%). Figures of release 1.1 and of earlier
-designs (the drop history, the view arcs of run r19) come from the runs
-they name.
+r31, r33, r35 and r36 built to the same filled DEF. Release 1.2 is not
+signed off: its one-in-four power window draws 52.4% of full load against
+the specification's 40% (run r35, with the workload case whose one-in-four
+window runs the raw bus every cycle). Run r36 ran ``make signoff`` in a
+fresh clone of commit 51e35d0, which holds that case and one SDC view per
+mode: the sign-off command gave SIGNOFF PASS with its release bars
+(``runs/r36_release_1_2_signoff_views.rst``), and of the project's own
+checks (SLVT share, gated flops, port insertion delay, the views check,
+power ratios, latency, the scan shift through all 16 chains and the
+four-state runs of the RTL and the netlist) all passed but the power
+ratios. Run r33 is an earlier sign-off run of the same layout, with the
+workload case of that time, and the figures that name it are its own.
+Releases 1.1 and 1.0 were signed off (runs r27 and r22) with their
+one-in-four figures measured with the raw bus at one beat in four in that
+window. Figures of release 1.1 and of earlier designs (the drop history,
+the view arcs of run r19) come from the runs they name.
 
 ``signoff/pending`` holds five rows of the project's own, none of which
 names a sign-off check: the one-in-four power target (52.4% against 40%,

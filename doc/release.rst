@@ -48,9 +48,11 @@ the V6 spacing and M7 width rules and whose GDS carried the SRAM abstracts.
 What is open
 ------------
 
-Nothing stands in ``signoff/pending``: release 1.0 is signed off. It is the
-design of commit 54843f3 (RTL of commit 9c8a88a, constraints of commit
-9ba5a15, grid and GDS merge of commit 842d877). What the runs leave to the
+Nothing stands in ``signoff/pending``: release 1.0 is signed off, with its
+one-in-four power figure (38.3%) measured with the raw bus at one beat in
+four in that window. It is the design of commit 54843f3 (RTL of commit
+9c8a88a, constraints of commit 9ba5a15, grid and GDS merge of commit
+842d877). What the runs leave to the
 chip is stated in the integration notes: the SRAM cells of the GDS are
 empty and take the chip's SRAM layouts, the spacing at the SRAM pins is
 decided by the chip's DRC with those layouts, the DRC deck sampled two draws

@@ -74,8 +74,9 @@ How it was built and checked
 ``make signoff`` in a fresh clone of commit c0da77e (run r27) rebuilt the
 block and ran the sign-off command and the project's own checks. The
 sign-off command ended in ``SIGNOFF PASS baranof_ltm: 29 passed``, every
-project check passed, and ``signoff run --release`` on the same build
-passed too. An earlier sign-off of release 1.1 (run r24, commit
+project check passed (the power ratios with a one-in-four window that ran
+the raw bus at one beat in four, 38.8%), and ``signoff run --release`` on
+the same build passed too. An earlier sign-off of release 1.1 (run r24, commit
 59a966d) had failed on 142 spare flops that the equivalence check left
 undecided; run r26 found the cause and changed how the spare flops are
 clocked. The rehearsal ECO ``eco/rev01`` ran through ``make rehearsal`` in

@@ -132,27 +132,38 @@ How it was built and checked
 ----------------------------
 
 Run r31 is the release build of commit 7c9133e in the working checkout at
-fourteen threads; its sign-off run there (three jobs) ended in ``SIGNOFF
-PASS`` after its record was written. Run r33 is the release sign-off:
-``make signoff`` in a fresh clone of commit aa00f68 (the design of
-7c9133e), with the locked limits beside it. Its flow, at eight threads,
-wrote the same filled DEF as run r31, byte for byte, and the sign-off
-command, run with ``--release``, ended in ``SIGNOFF PASS baranof_ltm: 29
-passed`` (not applicable: frozen, antenna, rebuilt, levels, faults). The
-project's own checks in the same run (``checks``, ``check-final``,
-``scan-sim``, ``fourstate``, ``fourstate-netlist``) all passed, the views
-check among them, which compared the LEF with the DEF and the GDS and the
-Liberty views with the routed netlist and its SPEF, on views built again
-from this layout. It did not read the SDC view, which held the ``func``
-mode only; the views of run r35 hold one SDC view per mode, and the check
-now compares each with its mode's constraints. ``runs/signoff.csv`` holds the figures recorded
-from this build (run r31), which the record check of run r33 matched.
+fourteen threads. Run r36 is the release sign-off run: ``make signoff`` in
+a fresh clone of commit 51e35d0 (the design of 7c9133e, with one SDC view
+per mode and the present workload case), with the locked limits beside it.
+Its flow, at eight threads, wrote the same filled DEF as run r31, byte for
+byte, and the sign-off command, run with ``--release``, ended in
+``SIGNOFF PASS baranof_ltm: 29 passed`` (not applicable: frozen, antenna,
+rebuilt, levels, faults). Of the project's own checks in the same run
+(``checks``, ``check-final``, ``scan-sim``, ``fourstate``,
+``fourstate-netlist``) all passed but the power ratios: the one-in-four
+window draws 52.4% of full load against the specification's 40%. Release
+1.2 is therefore not signed off.
+
+The views check, on views built again from this layout, compares the LEF
+with the DEF and the GDS, the Liberty views at SS and FF with the routed
+netlist and its SPEF, and each SDC view (``baranof_ltm_func.sdc``,
+``baranof_ltm_shift.sdc``) entry by entry with what the layout timer
+writes after reading the final database with only that mode's
+constraints. ``runs/signoff.csv`` holds the figures recorded from the
+build of run r31, the bench and power figures recorded again with the
+present workload case (run r35); the record check of run r36 matched them.
 
 What stays open
 ---------------
 
-The power and cell aims were missed; each stands in ``signoff/pending``
-with its best figure, and run r30 gives the attempts. The rehearsal on the 1.2 base
-(0x1200 to 0x1201) signed off with its frozen check passing (run r33); its
-sign-off step ran in the working checkout on the release build, and ``make
-rehearsal`` as a whole was not run from a clean checkout.
+Release 1.2 misses the one-in-four power target (52.4% against at most
+40%, run r35): the raw pass-through runs at full rate in that window and
+draws about 7.4 mW, 18% of full load. The miss stands in
+``signoff/pending`` (``target.quarter_power_ratio``), and the README gives
+its cause. The power and cell aims were missed; each stands in
+``signoff/pending`` with its best figure, and run r30 gives the attempts.
+The rehearsal on the 1.2 base (0x1200 to 0x1201) ended in ``SIGNOFF PASS
+baranof_ltm_rev01: 29 passed`` with its frozen check passing (run r33, with
+the workload case of that time); its sign-off step ran in the working
+checkout on the release build, and ``make rehearsal`` as a whole was not
+run from a clean checkout.

@@ -22,7 +22,8 @@ Verdict
 
    SIGNOFF PASS baranof_ltm: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The block is signed off. ``signoff/pending`` is empty.
+The block is signed off, with its one-in-four power figure measured with the
+raw bus at one beat in four in that window. ``signoff/pending`` is empty.
 
 The sign-off command
 --------------------

@@ -22,7 +22,8 @@ Verdict
    PASS  record       24 of 24 items passed, 0 s
    SIGNOFF PASS baranof_ltm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.1 is signed off. The 29 checks that passed are lock, placement,
+Release 1.1 is signed off, with its one-in-four power figure measured with
+the raw bus at one beat in four in that window. The 29 checks that passed are lock, placement,
 size, structure, grid, design, LVS, crossings, equiv, parasitics,
 electrical, slack, corners, power, macros, IR, coverage, exceptions,
 constrained, clocks, sdc, routing, rtl, bench (12 runs), gate-level runs

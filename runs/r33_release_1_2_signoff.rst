@@ -1,8 +1,8 @@
-r33: release 1.2 signed off from a clean checkout, and the ECO stage holds unedited nets
-=====================================================================================
+r33: release 1.2 sign-off run from a clean checkout, and the ECO stage holds unedited nets
+==========================================================================================
 
-Run r33 signs off release 1.2 (the design of commit 7c9133e) from a clean
-checkout, mends the ECO stage so that the router no longer moves wires of
+Run r33 runs the sign-off of release 1.2 (the design of commit 7c9133e)
+from a clean checkout, mends the ECO stage so that the router no longer moves wires of
 nets that an ECO did not edit, rebuilds the 1.1 base with the current make
 target, and runs the rehearsal ECO's sign-off on the 1.2 base.
 
@@ -95,6 +95,12 @@ and exited with 0:
    PASS check_final: 2 checks on build/flow/7_1_fill.odb
    PASS chain  0 to 15: 1,468 or 1,469 flops each, intact after the flush
    PASS four-state runs on RTL and netlist: 8 outputs known in every read
+
+The power ratios passed here only with the workload case of that time,
+whose one-in-four window ran the raw bus at one beat in four; the locked
+workload case runs it every cycle. With that window the same
+layout draws 52.4% of full load against the 40% limit (run r35), so this
+run does not sign off release 1.2.
 
 The port-skew script on 1.2
 ---------------------------

@@ -1,5 +1,5 @@
-r36: release 1.2 signed off again with the SDC views by mode and the present workload case
-=========================================================================================
+r36: release 1.2 sign-off run with the SDC views by mode and the present workload case; not signed off
+======================================================================================================
 
 Run r36 runs ``make signoff`` in a fresh clone of commit 51e35d0, which
 holds the design of commit 7c9133e (release 1.2), the views stage that
@@ -94,8 +94,8 @@ All passed but one:
    FOURSTATE PASS: 8 outputs, reset 24 core cycles, run 400 more      (netlist)
 
 The power ratios fail on the one-in-four window, as in run r35, with the
-same figures; ``make signoff`` therefore ended with exit status 2. The
-miss is listed in the README, the integration notes and
+same figures; ``make signoff`` therefore ended with exit status 2, and
+release 1.2 is not signed off. The miss is listed in the README, the integration notes and
 ``signoff/pending`` (``target.quarter_power_ratio``). The port-skew
 script reads the flow's SPEF and gives 15.1 ps against sign-off's 16.7 ps
 from a mean 1.5 ps lower, as in run r33.

@@ -53,7 +53,7 @@ r28,rehearsal ECO rev01,sign-off,23.1,0,7.9,,0,17796,109452,make rehearsal in a 
 r29,release 1.1 baseline,flow rebuild,18.6,0,,,0,17796,109452,flow of 2a11c3a (design of c0da77e) rebuilt; DEF equal to the 1.1 base built from c0da77e; cells by group; clock power by part; port-skew script equals sign-off's clocks check within 0.1 ps
 r30,release 1.2 trials,ECO stage,,0,,,0,,106352,twelve trial builds on the 1.1 netlist: macro lead per macro; sizing; power-priced placement; tree without insertion delay; skew limits 25 40 54 ps; flop sizing; best power 40.30 mW (t11) best cells 106351 (t4)
 r31,release 1.2,sign-off partial,15.3,0,9.6,,0,17475,106553,build of 7c9133e; record run of size placement routing power slack constrained exceptions bench; sign-off run not ended at this commit (20 checks passed); own checks pass; power 41.00 mW 39.0% 11.5%
-r33,release 1.2,sign-off,15.3,0,9.6,,0,17475,106553,make signoff (--release) in a fresh clone of aa00f68 (design of 7c9133e): SIGNOFF PASS (29 passed; 5 N/A); DEF identical to r31; port skew 16.7 ps from 319.8 ps; slew 26.7 ps; IR 0.66%/0.63%; DRC 0 judged; own checks pass; ECO stage holds unedited nets (eco_wires 0 unedited differ); 1.1 base DEF b28b68f5 again
+r33,release 1.2,sign-off,15.3,0,9.6,,0,17475,106553,make signoff (--release) in a fresh clone of aa00f68 (design of 7c9133e): SIGNOFF PASS (29 passed; 5 N/A); DEF identical to r31; port skew 16.7 ps from 319.8 ps; slew 26.7 ps; IR 0.66%/0.63%; DRC 0 judged; own checks pass (power ratios with the raw bus one beat in four in the one-in-four window; the locked workload case runs it every cycle); ECO stage holds unedited nets (eco_wires 0 unedited differ); 1.1 base DEF b28b68f5 again
 r34,rehearsal ECO rev01 on 1.2,sign-off,15.3,0,9.6,,0,17475.5,106553,ECO stage with unedited nets held (e7f2944) on the r31 build; eco_wires 12 nets differ all edited; signoff --record: SIGNOFF PASS baranof_ltm_rev01 (29 passed); frozen 9 of 9; rev01 rows of signoff.csv now from the 1.2 base
 r35,release 1.2,views and power windows,15.3,0,9.6,,0,17475,106553,flow of the release 1.2 design rebuilt (DEF equal to r31); one SDC view per mode; views_sdc passes both modes and fails the old single file; workload case with raw every cycle in the one-in-four window: 41.00 mW full; 21.49 mW one in four (52.4%; limit 40% missed); 4.71 mW idle (11.5%); raw pass-through about 7.4 mW at full rate
 r36,release 1.2,sign-off,15.3,0,9.6,,0,17475,106553,make signoff in a fresh clone of 51e35d0 (design of 7c9133e; SDC views by mode; workload raw every cycle in the one-in-four window): SIGNOFF PASS (29 passed; --release); DEF identical to r31; power 64.05 mW recorded in r35 matched; own checks pass but power_ratios (one in four 52.4%; limit 40%)

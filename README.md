@@ -21,21 +21,25 @@ registers that sign-off counts, cells and flops with slack are sized down
 after the repairs, and setup repair keeps 10 ps in hand.
 `doc/release_1_2.rst` is its release note, `runs/r31_release_1_2.rst`
 the record of its build and `runs/r36_release_1_2_signoff_views.rst` that
-of its sign-off. `make signoff` in a fresh clone of commit 51e35d0 (the
-design of 7c9133e, with one SDC view per mode and the present workload
-case), with the locked limits beside it, rebuilt the same filled DEF as
-run r31 and ended in `SIGNOFF PASS baranof_ltm: 29 passed` with
-`--release` (run r36). **Release 1.2 is signed off.** Of the project's own
-checks in that run all passed but the power ratios: the one-in-four power
-window draws 52.4% of full load against the specification's 40%, a missed
-target (below and in `signoff/pending`). Its aims of less power and fewer
-cells were missed too.
+of its sign-off run. **Release 1.2 is not signed off**, because its
+one-in-four power window draws 52.4% of full load against the
+specification's 40% (run r35), a missed target (below and in
+`signoff/pending`). The sign-off command itself passed: `make signoff` in a
+fresh clone of commit 51e35d0 (the design of 7c9133e, with one SDC view
+per mode and the present workload case), with the locked limits beside
+it, rebuilt the same filled DEF as run r31 and ended in
+`SIGNOFF PASS baranof_ltm: 29 passed` with `--release` (run r36). Of the
+project's own checks in that run all passed but the power ratios. Its aims
+of less power and fewer cells were missed too.
 
 **Release 1.1** stays buildable from commit c0da77e (`make base BASE=1.1`)
-and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`);
-`doc/release_1_1.rst` is its release note. **Release 1.0** stays buildable
-from commit 54843f3 and was signed off in run r22 (`runs/r22_release.rst`,
-`SIGNOFF PASS`); `doc/release.rst` is its release note.
+and was signed off in run r27 (`runs/r27_release.rst`, `SIGNOFF PASS`),
+with its one-in-four figure (38.8%) measured with the raw bus at one beat
+in four in that window; `doc/release_1_1.rst` is its release note.
+**Release 1.0** stays buildable from commit 54843f3 and was signed off in
+run r22 (`runs/r22_release.rst`, `SIGNOFF PASS`), with its one-in-four
+figure (38.3%) measured the same way; `doc/release.rst` is its release
+note.
 
 | target | limit | result (release 1.2, runs r31, r35 and r36) | status |
 |---|---|---|---|
